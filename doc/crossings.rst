@@ -246,7 +246,6 @@ below 9 ``clk`` cycles for ``rst_n`` and at 1 ``cfg_clk`` cycle for
 ``cfg_rst_n``. It models no metastability, so these lengths lie below the
 derived ones.
 
-To run it::
-
-   cd tests/formal/cfg_handshake
-   sby -f --prefix ../../../build/cfg_rtl/formal/cfg_handshake cfg_handshake.sby
+``make formal`` runs it, with the two proofs of the model checks, each with
+its prove and cover tasks, in ``build/formal``. It is not part of
+``make test``: the three proofs took 5 min 23 s together.

@@ -499,9 +499,34 @@ decision ports join the group of their edge wherever the RTL puts them.
 
 Each region spans the spine's rows and is as wide as its cells need at a
 density of 0.5, and at least 10 um. The centre group holds about 90% of the
-top's cell area, so its region is far wider than the centre channel. Repair
-buffers and the clock tree join no group, and the legalizer may put
-repeaters in the channel rows.
+top's cell area, so its region is far wider than the centre channel.
+Clock, repair and hold buffers that the later stages add join no group of
+their own. Ahead of each legalization from the clock tree on, every such
+cell that lies inside a region joins that region's group
+(``join_regions`` in ``flow/top/regions.tcl``), since the legalizer would
+otherwise move it out of the region, up to 60 um into a channel. The
+placement stage does not do this yet, and legalized its repair buffers up
+to 59 um away in top-r08. Cells outside every region stay free, so the
+legalizer may put repeaters in the channel rows.
+
+Broadcast lines
+~~~~~~~~~~~~~~~
+
+The coefficients, slicer levels, interference weights, the tiles' reset and
+the ADC window reach tiles in several columns from one driver in the spine:
+507 nets in all, 351 of them to all twelve tiles. Left to repair, each
+became a star of up to 260 um on one large buffer. Placement estimates hid
+this, and at global route one such net took 700 ps of wire (top-r11).
+
+After global placement, ``flow/top/broadcast.tcl`` gives each of these nets
+a line of ``BUFx4`` buffers on the spine's centre line: one buffer in each
+column that the net reaches, at the x of the column's pins (tile p and tile
+p + 6 have their pins at the same x), driving that column's two pins and
+the next column's buffer, outward from the driver on both sides. The driver
+keeps its loads in the spine and the first buffer of each side. Nets with
+more than 50 loads in the spine (``scan_en``) are left to repair. Repair then
+sizes the buffers and may add more, but removes none
+(``repair_timing -skip_buffer_removal``), so the lines keep their shape.
 
 Pins
 ~~~~
@@ -630,6 +655,101 @@ it passes. Within a slice, and in chain 12, the order runs from the scan
 input pin to the nearest flop and on to each nearest neighbour. The RTL
 ties ``scan_out[12]`` low, and the tie gives way to the last ``cfg_clk``
 flop. ``SDFHx1`` has only a ``QN`` output, so the data inverts at every flop.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built in two stages on the placed top, at the slow
+corner, with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``),
+since the platform's default of 51 ohm/um is the resistance of a far thinner
+layer.
+
+1. Register tree (``flow/top/cts.tcl``). The twelve tiles' ``clk`` pins are
+   taken off the ``clk`` net, and the builder makes a tree to the spine's
+   registers and clock gates alone: a ``BUFx12`` root, ``BUFx4`` to
+   ``BUFx12`` buffers, clusters of at most 30 sinks within 40 um. With the
+   tiles on the net, the builder had put the tiles and the clock gates on one
+   macro tree balanced to the tiles' insertion, which clocked the gated
+   registers early.
+2. Port registers and tile tree (``flow/top/cts_repair.tcl``), below.
+
+The SDC is read again once the tree exists, so that the port budgets count
+from the built tree's mean arrival. Setup is then repaired at SS with 5 ps
+of margin, and hold at both corners with 12 ps, the delay cells ``HB1xp67``
+to ``HB4xp67`` freed for hold alone. The hold margin leaves room for the 4 to
+6 ps that flat timing reads worse inside a block than its views do.
+
+Port registers
+^^^^^^^^^^^^^^
+
+Sign-off holds every register on a port path within 30 ps of the mean
+arrival at each corner. The ADC and decision registers stand at the west and
+east ends of the spine, the far ends of the register tree from its root, and
+the tree reached them up to 32 ps after the mean (top-r09). Each leaf buffer
+that clocks a port register, and the buffer that feeds it, is made larger,
+one size at a time up to ``BUFx24``, where that brings the port registers
+nearer the mean in sum at both corners and leaves none further from it than
+the farthest was. Moving the leaves up a level of the tree was tried first
+and brought nothing, since the longer wire cost what the level saved.
+
+Tile tree
+^^^^^^^^^
+
+Tile p and tile p + 6 share a column and have their ``clk`` pins at the same
+x, on the edges that face the spine. A buffer ``tile_clk_root`` at the
+spine's centre takes the clock where the register tree takes it, at the
+input of the builder's root buffer ``clkbuf_0_clk``. For each column, a
+line of ``BUFx12`` buffers on the spine's centre line, at most 60 um apart,
+runs from the root to a column buffer between the column's two pins. Delay
+buffers (``BUFx4`` or ``BUFx2``, whichever comes nearer) then go ahead of
+the nearer columns' lines until each column meets the latest, and ahead of
+the root while that brings the pins nearer their target: the spine
+registers' mean at SS less the tile's insertion. The insertion comes from
+the tile's slow Liberty view, as the mean of ``min_clock_tree_path`` and
+``max_clock_tree_path`` with 5% derates (124.2 ps for the view of
+tile-r21), so that the tile's registers are clocked with the spine's.
+
+The builder's own tree to the twelve pins (top-r09) had hung six pins on
+each of two buffers, with up to 200 um of wire on one net, and was fed from
+the port net 150 um from its last repeater. Its pins spread over 82 ps.
+
+Arrivals
+^^^^^^^^
+
+``flow/top/clock_arrivals.tcl`` writes the mean of early and late arrival by
+group, as sign-off counts it, after the tree and at each later stage. At SS
+with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - top-r09: min, mean, max (ps)
+     - top-r12: min, mean, max (ps)
+   * - Tile ``clk`` pins
+     - 12
+     - 253.9, 299.4, 336.4
+     - 291.4, 294.7, 299.3
+   * - Spine registers
+     - 3,275
+     - 363.4, 401.8, 439.0
+     - 360.1, 397.4, 432.5
+   * - ADC port registers
+     - 96
+     - 413.2, 419.4, 432.9
+     - 400.2, 410.9, 424.5
+   * - Decision port registers
+     - 41
+     - 427.1, 431.4, 434.2
+     - 407.6, 410.1, 418.7
+
+In top-r12 the port registers lie at most 27.2 ps from the mean of all the
+spine's registers, against 31.6 ps before their buffers were sized. The tile
+lines reach the pins at 293.4 ps before repair, 21 ps after the 272.0 ps
+wanted, so no delay buffer went ahead of the root: the lines to the end
+columns, three 55 um hops, set the arrival. Repair absorbs the rest (+1.4 ps
+setup at SS, +11.7 ps hold at FF, 917 hold buffers in top-r12).
 
 Checks
 ~~~~~~

@@ -20,7 +20,7 @@ top_stamp = $(shell mkdir -p $(TOP_BUILD)/stamps; \
 	echo $(TOP_BUILD)/stamps/$(1))
 TOP_TIMING := flow/top/libs.tcl flow/top/timing.tcl constraints/rxeq_top.func.sdc
 
-.PHONY: top-synth top-ci top-place top-cts top-grt top-route top-final top-signoff top-picture check-floorplan
+.PHONY: top-synth top-ci top-place top-cts top-grt top-route top-eco top-final top-signoff top-picture check-floorplan
 all: top-place
 test: top-ci check-floorplan
 signoff: top-signoff
@@ -34,6 +34,7 @@ top-place: $(TOP_BUILD)/7_place.odb
 top-cts: $(TOP_BUILD)/8_cts.odb
 top-grt: $(TOP_BUILD)/9_grt.odb
 top-route: $(TOP_BUILD)/10_drt.odb
+top-eco: $(TOP_BUILD)/11_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
 top-picture: runs/top_placed.png runs/top_routed.png
 
@@ -70,7 +71,7 @@ $(TOP_BUILD)/5_pins.odb: $(TOP_BUILD)/4_pdn.odb $(call top_stamp,5_pins,flow/top
 	$(TOP_OPENROAD) flow/top/pins.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_pins.log
 $(TOP_BUILD)/6_global.odb: $(TOP_BUILD)/5_pins.odb $(call top_stamp,6_global,flow/top/place.tcl flow/top/stitch.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_global.log
-$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_global.odb $(call top_stamp,7_place,flow/top/repair.tcl $(TOP_TIMING))
+$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_global.odb $(call top_stamp,7_place,flow/top/repair.tcl flow/top/broadcast.tcl flow/top/regions.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_place.log
 
 # CLOCK TREE TO ROUTING
@@ -83,8 +84,16 @@ $(TOP_BUILD)/9_grt.odb: $(TOP_BUILD)/8_cts.odb $(call top_stamp,9_grt,flow/top/g
 $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb $(call top_stamp,10_drt,flow/top/detail_route.tcl)
 	$(TOP_OPENROAD) flow/top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/10_drt.log
 
+# ECO
+# The routed top's own extraction, then one more repair on it where setup or
+# hold misses, routed again by net.
+$(TOP_BUILD)/10_drt.spef: $(TOP_BUILD)/10_drt.odb $(call top_stamp,10_drt_spef,flow/top/extract.tcl flow/top/libs.tcl)
+	$(TOP_OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/10_drt_spef.log
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_drt.spef $(call top_stamp,11_eco,flow/top/eco.tcl flow/top/regions.tcl $(TOP_TIMING))
+	$(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/11_eco.log
+
 # Fill, the final database, its DEF, netlist and SPEF.
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/10_drt.odb $(call top_stamp,6_final,flow/top/final.tcl flow/top/clock_arrivals.tcl $(TOP_TIMING))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/11_eco.odb $(call top_stamp,6_final,flow/top/final.tcl flow/top/clock_arrivals.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
 # GDS

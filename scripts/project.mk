@@ -1,7 +1,7 @@
 # SCAN FLUSH AND FLAT TIMING
-# Both run on the final netlists of both levels. Until the top is routed,
-# scan-top-placed and flat-timing-placed run the same checks on the placed
-# top, the timing with parasitics estimated from placement.
+# Both run on the final netlists of both levels. scan-top-placed and
+# flat-timing-placed run the same checks on the placed top, the timing with
+# parasitics estimated from placement, for a look before routing.
 
 SCAN := $(BUILD)/scan
 FLAT := $(BUILD)/flat
@@ -22,9 +22,7 @@ signoff: scan-tile scan-top flat-timing
 scan-tile: $(TILE_FINAL).odb
 	$(SCAN_FLUSH) --level tile --netlist $(TILE_FINAL).v --chains $(BUILD)/tile/scan_chains.txt --out $(SCAN)/tile
 
-# The top's routed netlist has no make rule yet, so the script fails when it
-# is missing.
-scan-top: $(TILE_FINAL).odb
+scan-top: $(TOP_FINAL).odb $(TILE_FINAL).odb
 	$(SCAN_FLUSH) --level top --netlist $(TOP_FINAL).v --tile-netlist $(TILE_FINAL).v --out $(SCAN)/top
 
 scan-top-placed: $(SCAN)/top_placed/rxeq_top.v $(TILE_FINAL).odb
@@ -58,7 +56,7 @@ define flat_sessions
 	exit $$failed
 endef
 
-flat-timing: $(TILE_FINAL).odb
+flat-timing: $(TOP_FINAL).odb $(TILE_FINAL).odb
 	$(call flat_sessions,$(FLAT)/top,$(TOP_FINAL).v,$(TOP_FINAL).spef)
 
 flat-timing-placed: $(FLAT)/placed/rxeq_top.v $(TILE_FINAL).odb
@@ -73,3 +71,18 @@ $(FLAT)/placed/rxeq_top.v: $(TOP_PLACED)
 	  estimate_parasitics -placement -spef_file $(@D)/rxeq_top.spef; write_verilog $@' \
 	  | openroad -no_init -no_splash -threads $(THREADS) > $(@D)/estimate.log 2>&1
 	@test -s $@ || { echo "FAIL: no netlist written from $<, see $(@D)/estimate.log"; exit 1; }
+
+# FLOORPLAN AND STAGE CHECKS ON THE FINAL DATABASES
+# The same scripts as in CI, on the routed databases and the top's final
+# netlist: SLVT share, tile utilization, channel widths, scan chain ends and
+# the register-stage proof. The final netlist holds SLVT cells, so their
+# Liberty is read too.
+FINAL_STAGE_LIBERTY := $(STAGE_LIBERTY) $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))
+.PHONY: check-final
+signoff: check-final
+check-final: $(TOP_FINAL).odb $(TILE_FINAL).odb
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; TILE_ODB=$(TILE_FINAL).odb TOP_ODB=$(TOP_FINAL).odb \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan_final.log
+	set -o pipefail; $(PYTHON) scripts/check_stages.py $(TOP_FINAL).v --liberty $(FINAL_STAGE_LIBERTY) | tee $(BUILD)/checks/stages_final.log

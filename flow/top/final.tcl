@@ -1,5 +1,5 @@
 set top_build $::env(TOP_BUILD)
-read_db $top_build/10_drt.odb
+read_db $top_build/11_eco.odb
 source $::env(ROOT)/flow/top/timing.tcl
 source $::env(ROOT)/flow/top/clock_arrivals.tcl
 set ::clock_tree_built 1

@@ -64,10 +64,13 @@ set hold_slack [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack 
 puts [format "global route: setup SS %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # Repair runs only on a miss, since each round moves cells and reroutes
-# their nets. The routed coefficient broadcast is longer than placement
-# estimated, and one of its nets read a slew of 1.8 ns and 590 ps of wire,
-# so electrical repair comes first.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# their nets. The routed coefficient broadcast was longer than placement
+# estimated, and one of its nets read a slew of 1.8 ns and 590 ps of wire
+# (top-r10), so electrical repair comes first. New nets are timed on
+# placement estimates until the round ends and they are routed, which cost
+# up to 214 ps in one round (top-r11), so a second round follows where the
+# first leaves a miss.
+for {set round 1} {$round <= 2 && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 3 -repair_tns 100
@@ -80,9 +83,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   detailed_placement -max_displacement {100 80}
   global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_repair.rpt
   estimate_parasitics -global_routing
-  set overflow [overflow_report $regions $reports/9_grt_overflow.txt "rxeq_top, build/top/9_grt.odb, after repair"]
+  set overflow [overflow_report $regions $reports/9_grt_overflow.txt "rxeq_top, build/top/9_grt.odb, after repair round $round"]
   puts [read [open $reports/9_grt_overflow.txt]]
   if {$overflow > 0} { error "global route after repair leaves $overflow tracks of overflow" }
+  set setup_slack [sta::worst_slack -max -corner ss]
+  set hold_slack [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+  puts [format "repair round %d: setup SS %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
 }
 
 # REPORTS

@@ -1,21 +1,31 @@
 set top_build $::env(TOP_BUILD)
 read_db $top_build/6_global.odb
 source $::env(ROOT)/flow/top/timing.tcl
+source $::env(ROOT)/flow/top/regions.tcl
+source $::env(ROOT)/flow/top/broadcast.tcl
 set block [ord::get_db_block]
+
+# BROADCAST NETS
+build_broadcast_lines BUFx4_ASAP7_75t_L
 
 # ELECTRICAL REPAIR
 # Repeaters on the nets from the north edge to the south tiles land over the
 # north tiles, where there are no rows. The legalizer may move a cell 80 um,
 # more than a tile's height, to bring them back to the spine or a channel.
+# New cells that lie in a spine region join its group ahead of each
+# legalization, which would otherwise move them out of the region.
 estimate_parasitics -placement
 repair_design
+join_regions
 detailed_placement -max_displacement {100 80}
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF.
+# Buffers stay, so that the broadcast lines keep their shape.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
+join_regions
 detailed_placement -max_displacement {100 80}
 global_connect
 check_placement -verbose

@@ -1,0 +1,109 @@
+set top_build $::env(TOP_BUILD)
+read_db $top_build/10_drt.odb
+source $::env(ROOT)/flow/top/timing.tcl
+source $::env(ROOT)/flow/top/regions.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/rxeq_top.func.sdc
+set block [ord::get_db_block]
+set reports $top_build/reports
+
+# ECO ON THE ROUTED TOP
+# The routed top is timed on its own extraction (10_drt.spef, written by
+# flow/top/extract.tcl in a session of its own, since extraction drops the
+# router's patches from the database it runs in). Where setup at SS or hold
+# at either corner misses, repair runs once more: new and resized cells are
+# legalized with every other cell locked, the wires of each net whose pins
+# changed or moved are taken out, and global and detailed routing route
+# those nets again. Where nothing misses, the routed database passes on
+# unchanged.
+foreach corner {ss ff} {
+  read_spef -corner $corner $top_build/10_drt.spef
+}
+proc slacks {} {
+  return [list [sta::worst_slack -max -corner ss] \
+    [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]]
+}
+lassign [slacks] setup_slack hold_slack
+puts [format "routed: setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" $setup_slack \
+  [sta::total_negative_slack -max -corner ss] $hold_slack]
+report_checks -path_delay max -corner ss -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/11_eco_before_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $reports/11_eco_before_hold_ff.rpt
+
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: nothing misses, the routed database passes on unchanged"
+  write_db $top_build/11_eco.odb
+  exit
+}
+
+# Each net's pins, by cell, pin and place, to find the nets that change.
+proc net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  return [lsort $pins]
+}
+set shapes {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set shapes [$net getName] [net_shape $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Fill is not placed yet at this stage (flow/top/final.tcl places it).
+global_route -start_incremental
+set setup_margin 2
+set hold_margin 4
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+join_regions
+detailed_placement -max_displacement {40 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $reports/11_eco_violations.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "the top has unrouted nets after the ECO"
+}
+write_db $top_build/11_eco.odb
