@@ -643,16 +643,19 @@ chains. After global placement the chains are stitched by location.
      - Path
    * - 2c + i, c = 0 to 5, i = 0, 1
      - ``clk``
-     - ``scan_in[2c+i]``, the top's flops of slice 2c + i, chain i of
-       ``u_tile_c``, chain i of ``u_tile_(c+6)``, ``scan_out[2c+i]``
+     - ``scan_in[2c+i]``, chain i of ``u_tile_c``, chain i of
+       ``u_tile_(c+6)``, the top's flops of slice 2c + i, ``scan_out[2c+i]``
    * - 12
      - ``cfg_clk``
      - ``scan_in[12]``, every ``cfg_clk`` flop of the top, ``scan_out[12]``
 
 The top's ``clk`` flops are sorted by x and cut into 12 slices of equal
 count, west to east, so each chain's flops lie near the column whose tiles
-it passes. Within a slice, and in chain 12, the order runs from the scan
-input pin to the nearest flop and on to each nearest neighbour. The RTL
+it passes. The tiles come first, so that their scan inputs keep the
+drivers that the RTL gives them, which sign-off's equivalence check
+compares. Within a slice the order runs from the scan output pin to the
+nearest flop and on to each nearest neighbour, and the chain takes it
+backwards. In chain 12 it runs from the scan input pin. The RTL
 ties ``scan_out[12]`` low, and the tie gives way to the last ``cfg_clk``
 flop. ``SDFHx1`` has only a ``QN`` output, so the data inverts at every flop.
 

@@ -548,7 +548,7 @@ def check_top(modules, kinds):
                 roots = {step[2] for step in steps}
                 if roots - {(clock, 0)}:
                     raise ChainError(f"{label}: flops clocked from {sorted(roots)}, expected the rising edge of {clock}")
-                if position and steps:
+                if position == 1 and steps:
                     raise ChainError(f"{label}: {len(steps)} top flops between the tiles, such as {steps[0][1]}")
                 traced.append(steps)
                 length += len(steps)

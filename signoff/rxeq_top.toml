@@ -30,6 +30,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into thirteen chains after placement"
 
+# CROSSINGS
+# The configuration crossings and the two reset pins (doc/crossings.rst,
+# Crossings). Nothing else crosses between cfg_clk and clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_engine.request_q", "u_cfg_regs.code_q"]
+reason = "four-phase handshake: the request is a level held until the engine sees the code move, and the two-bit code changes one bit per clk edge, so every value seen was sent; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_q", "u_reset_sync.stage2_q"]
+reason = "the clk reset pin asserts asynchronously and is released on the second clk edge by rxeq_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1_q", "u_cfg_reset_sync.stage2_q"]
+reason = "the cfg_clk reset pin asserts asynchronously and is released on the second cfg_clk edge by rxeq_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_engine.address_q", "u_cfg_engine.opcode_tag_q[6]", "u_cfg_engine.write_data_q"]
+reason = "held request fields: loaded only while no request is raised and the code reads 00, and used only in the access cycle that the synchronized request starts, more than two clk periods later"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.read_data_q", "u_cfg_regs.bad_addr_q"]
+reason = "held read data and address check: loaded in the access cycle only, and sampled by the engine after the synchronized code reads 01, at least two cfg_clk periods later"
+
 # The register-stage proof must fail when one tile's window reads a sample of another age.
 [[fault]]
 name = "window_stage_skew"

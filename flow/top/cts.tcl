@@ -19,7 +19,9 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, where M5 has 19, so the
-# tree is sized on M5. The builder's dummy loads are left out, since it
+# tree is sized on M5. Clusters span at most 20 um, as in the tile: with
+# 40 um, the routed leaves of 30 sinks on a BUFx8 reached 182 ps of slew at
+# SS and 167 ps at TT, where sign-off allows 60 ps at TT (top-r11). The builder's dummy loads are left out, since it
 # takes them from an SLVT inverter that it then cannot find in the database
 # (CTS-0118).
 set_wire_rc -clock -layer M5
@@ -29,7 +31,7 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_max_diameter 20 \
   -dont_use_dummy_load \
   -repair_clock_nets
 global_connect

@@ -320,6 +320,13 @@ estimate_parasitics -placement
 puts [format "after the tree: setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps" \
   [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]]
 
+# ELECTRICAL REPAIR
+# With scan_en free, since the functional SDC holds it low and the timer
+# would see no slew on it (89.9 ns at the SE pins in sign-off of top-r11).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # TIMING REPAIR
 # Setup at SS, then hold at both corners. The delay cells are barred with the
 # other narrow cells of the platform and freed for hold alone. The hold

@@ -11,11 +11,16 @@ set reports $top_build/reports
 # The routed top is timed on its own extraction (10_drt.spef, written by
 # flow/top/extract.tcl in a session of its own, since extraction drops the
 # router's patches from the database it runs in). Where setup at SS or hold
-# at either corner misses, repair runs once more: new and resized cells are
-# legalized with every other cell locked, the wires of each net whose pins
-# changed or moved are taken out, and global and detailed routing route
-# those nets again. Where nothing misses, the routed database passes on
-# unchanged.
+# at either corner misses, or a slew or capacitance limit is broken, repair
+# runs once more: new and resized cells are legalized with every other cell
+# locked, the wires of each net whose pins changed or moved are taken out,
+# and global and detailed routing route those nets again. Where nothing
+# misses, the routed database passes on unchanged.
+#
+# The functional SDC holds scan_en low, so the timer sees no slew on it and
+# the earlier stages left its 3,586 loads on one net (89.9 ns at the SE pins
+# in sign-off, top-r11). Electrical repair therefore runs with scan_en free,
+# and the case analysis comes back for timing repair.
 foreach corner {ss ff} {
   read_spef -corner $corner $top_build/10_drt.spef
 }
@@ -23,13 +28,20 @@ proc slacks {} {
   return [list [sta::worst_slack -max -corner ss] \
     [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]]
 }
+proc electrical_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
 lassign [slacks] setup_slack hold_slack
-puts [format "routed: setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" $setup_slack \
-  [sta::total_negative_slack -max -corner ss] $hold_slack]
+set electrical [electrical_misses]
+puts [format "routed: setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps; %d slew and capacitance misses" $setup_slack \
+  [sta::total_negative_slack -max -corner ss] $hold_slack $electrical]
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/11_eco_before_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $reports/11_eco_before_hold_ff.rpt
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   puts "eco: nothing misses, the routed database passes on unchanged"
   write_db $top_build/11_eco.odb
   exit
@@ -57,6 +69,9 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Fill is not placed yet at this stage (flow/top/final.tcl places it).
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 set setup_margin 2
 set hold_margin 4
 if {$setup_slack < 0} {

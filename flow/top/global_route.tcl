@@ -72,7 +72,9 @@ puts [format "global route: setup SS %.1f ps, hold %.1f ps" $setup_slack $hold_s
 # first leaves a miss.
 for {set round 1} {$round <= 2 && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 3 -repair_tns 100
   set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells

@@ -14,8 +14,13 @@ build_broadcast_lines BUFx4_ASAP7_75t_L
 # more than a tile's height, to bring them back to the spine or a channel.
 # New cells that lie in a spine region join its group ahead of each
 # legalization, which would otherwise move them out of the region.
+# The functional SDC holds scan_en low, so the timer sees no slew on it: it
+# is repaired with scan_en free (89.9 ns at the SE pins in sign-off of
+# top-r11, where it was not).
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 join_regions
 detailed_placement -max_displacement {100 80}
 

@@ -80,8 +80,14 @@ proc link_chain {start_net flops} {
 
 # CLOCK CHAINS
 # The top's clk flops are split evenly by x into 12 slices, west to east.
-# Chain 2c + i takes slice 2c + i and then enters tile c, so each chain's
-# flops lie near the column whose tiles it passes.
+# Chain 2c + i enters tile c and tile c + 6 from its input port, as the RTL
+# joins them, and then takes slice 2c + i on its way to the output port, so
+# each chain's flops lie near the column whose tiles it passes. The tiles'
+# scan inputs then keep their RTL drivers, which sign-off's equivalence
+# check compares; with the top's flops ahead of the tiles, twelve tile
+# inputs differed from the synthesized netlist (top-r11). Within a slice
+# the order runs from the output port to each nearest neighbour in turn, and
+# the chain takes it backwards.
 set flops {}
 foreach inst [dict get $domains clk] {
   lappend flops [list $inst [lindex [centre $inst] 0]]
@@ -95,16 +101,16 @@ for {set chain 0} {$chain < 12} {incr chain} {
   foreach entry [lrange $flops $first $last] {
     lappend slice [lindex $entry 0]
   }
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set tile_pin [[$block findInst u_tile_[expr {$chain / 2}]] findITerm "scan_in\[[expr {$chain % 2}]\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tile_pin [[$block findInst u_tile_[expr {$chain / 2 + 6}]] findITerm "scan_out\[[expr {$chain % 2}]\]"]
   set start_net [$tile_pin getNet]
-  if {[root_port $start_net] ne [$port getName]} {
-    error "[$port getName] does not reach [[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName]"
+  if {[$port getNet] ne $start_net} {
+    error "[[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName] does not drive [$port getName]"
   }
-  set order [nearest_order [centre [$port getBPins]] $slice]
-  $tile_pin disconnect
-  $tile_pin connect [link_chain $start_net $order]
-  puts "chain $chain: [llength $order] top flops, then [[$tile_pin getInst] getName]"
+  set order [lreverse [nearest_order [centre [$port getBPins]] $slice]]
+  $port disconnect
+  $port connect [link_chain $start_net $order]
+  puts "chain $chain: [[$tile_pin getInst] getName], then [llength $order] top flops"
 }
 
 # FABRIC CHAIN
