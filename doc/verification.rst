@@ -764,4 +764,21 @@ What is not checked
   four-state run covers only the reset sequence.
 - ``rst_n`` edges at the same instant as a ``clk`` edge are accepted in
   either cycle, since the order within one time step is the simulator's.
-- The scan flush of the routed top, which has no netlist yet.
+- The scan flush of the routed top with the chain order of commit ab3de99
+  (tiles first). The routed top-r11, with the earlier order, flushed all 13
+  chains.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ab3de99 on, at the end of the first full
+pass: the tile signed off (tile-r21), and the top went through every stage
+to GDS and a whole sign-off run (top-r11). None of that run's open items
+lies in the RTL; each is in the flow, the floorplan or the constraints
+(``signoff/pending``). ``rtl/FROZEN`` holds the SHA-1 of each of the 21 RTL
+files, written by ``make rtl-freeze``, and ``make check-freeze``, part of
+``make test``, fails when a file differs, is added or is missing. It was
+seen to fail on a copy of ``rxeq_nco.v`` with one added line and on an extra
+file. A later RTL change goes in with a new ``make rtl-freeze`` and a commit
+that says why, and the bench, coverage, mutants and both sign-off runs
+again.

@@ -32,7 +32,9 @@ top-r08,top,place,a7517a8,10.6,0.0,5.0,,,56245,6770.0
 top-r09,top,cts,9198b3f,4.1,0.0,12.0,,,,
 top-r10,top,global_route,9198b3f,-31.2,-198.8,5.3,0,,,
 top-r11,top,global_route,ad716b8,-210.6,-6134.6,5.1,0,,,
-top-r11,top,route,ad716b8,-101.4,-4758.9,1.9,0,0,,
-top-r12,top,place,,5.7,0.0,5.0,,,58931,6891.0
-top-r12,top,cts,,1.4,0.0,11.7,,,,
-top-r12,top,global_route,,-1.0,-1.0,8.0,0,,,
+top-r11,top,route,ad716b8,-101.4,-4758.9,1.9,0,0,57989,7027.5
+top-r11,top,signoff,ad716b8,-101.4,-4758.9,-2.6,0,36,57989,7027.5
+top-r12,top,place,6cc9f70,5.7,0.0,5.0,,,58931,6891.0
+top-r12,top,cts,6cc9f70,1.4,0.0,11.7,,,,
+top-r12,top,global_route,6cc9f70,-1.0,-1.0,8.0,0,,,
+top-r12,top,route,6cc9f70,-40.4,-1492.5,-55.6,0,0,,
