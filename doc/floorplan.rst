@@ -8,45 +8,37 @@ The tile (``rxeq_tile``) is a near-square block of standard cells on M1 to
 M5, with every signal pin on its bottom edge. The north row of the die uses
 it as drawn, so the bottom edge faces the spine. The south row uses the same
 abstract mirrored about the x axis, which puts the pins on its top edge and
-keeps their order from west to east. The figures below are those of the
-current netlist (``TAPS`` = 20). The floorplan stage derives them again from
-every new netlist, and the outline is fixed at RTL freeze.
+keeps their order from west to east.
 
 Outline
 ~~~~~~~
 
-The core is sized for the netlist as it will be after the scan swap, at 62%
-utilization. Every flop is counted at the area of ``SDFHx1``, which is
-0.073 um2 larger than the ``DFFHQNx1`` that synthesis maps to.
+The outline was frozen at RTL freeze. Up to then the core was sized from
+each new netlist at 62% of the cell area after the scan swap, which left the
+routed tile at 63.7% (tile-r21). The frozen core is sized from the routed
+cell area of tile-r21 instead, so that the routed tile sits at 62%.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Cells after synthesis
-     - 15,822
-   * - Flops, all swapped to ``SDFHx1``
-     - 1,375
-   * - Cell area after synthesis
-     - 2,016.7 um2
-   * - Cell area after the scan swap
-     - 2,116.9 um2
+   * - Routed cell area (tile-r21, taps excluded)
+     - 2,191.7 um2
    * - Core area at 62%
-     - 3,414.4 um2, a square of 58.43 um
-   * - Core, rounded up to sites and to an even number of rows
-     - 58.482 x 58.860 um (1,083 sites, 218 rows)
+     - 3,535.0 um2, a square of 59.46 um
+   * - Core, rounded to sites and to an even number of rows
+     - 59.508 x 59.400 um (1,102 sites, 220 rows), 3,534.8 um2
    * - Margin on every side
      - 1.08 um (four rows)
    * - Die
-     - 60.642 x 61.020 um
+     - 61.668 x 61.560 um
 
-The margin keeps the pins clear of the rows and of the ends of the straps,
-and gives the router room to reach the pins from the first row. Taps
-(``TAPCELL_ASAP7_75t_L``) stand every 25 um in each row and at both row ends,
-which keeps every cell within the kit's 30 um. Placement and setup repair
-bring the cell area to 2,096.5 um2, which is 60.9% of the core (taps
-excluded). The clock tree and hold repair bring it to 2,191.7 um2 (63.7%).
+The floorplan check (``scripts/check_floorplan.tcl``) holds the die to
+these figures. The margin keeps the pins clear of the rows and of the ends
+of the straps, and gives the router room to reach the pins from the first
+row. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um in each row and at
+both row ends, which keeps every cell within the kit's 30 um.
 
 Signals route on M2 to M5. M1 carries the cell pins and the rails, and the
 tile has no metal above M5, so the top can route M6 and M7 over it.
@@ -392,7 +384,7 @@ The top reads the tile from ``build/tile/views``:
    * - File
      - Contents
    * - ``rxeq_tile.lef``
-     - outline of 60.642 x 61.020 um, 495 signal pins on the bottom edge
+     - outline of 61.668 x 61.560 um, 495 signal pins on the bottom edge
        (M3 and M5), ``VDD`` and ``VSS`` as pins on the M5 straps, M1 to M5
        blocked over the rest
    * - ``rxeq_tile_ss.lib``
@@ -424,9 +416,8 @@ face the spine from below. Tile p and tile p + 6 share a column. All of the
 top's own logic sits in the spine, and the channels between tiles carry
 wires and repeaters only.
 
-The floorplan stage reads the tile outline from the abstract, so every
-figure below follows a new tile. The values are those of the current
-abstract (``TAPS`` = 20).
+The floorplan stage derives the top outline from the tile's abstract. With
+the tile outline frozen, the top outline below is frozen with it.
 
 Outline
 ~~~~~~~
@@ -438,23 +429,23 @@ Outline
      - Rule
      - Value
    * - Tile
-     - from the abstract
-     - 60.642 x 61.020 um
+     - from the abstract, frozen
+     - 61.668 x 61.560 um
    * - Column pitch
      - tile width plus 6 um, rounded to a multiple of 0.432 um
-     - 66.528 um
+     - 67.824 um
    * - Channel
      - column pitch less the tile width, at most 10 um
-     - 5.886 um
+     - 6.156 um
    * - Spine
      - at least 40 um, so that the north row starts on a multiple of 2.16 um
-     - 40.500 um
+     - 42.120 um
    * - Core inset at the south and north edges
      - 2.16 um
      - 2.16 um
    * - Die
      - 5 pitches plus a tile, by two tiles, the spine and both insets
-     - 393.282 x 166.860 um
+     - 400.788 x 169.560 um
 
 The pitch of 0.432 um is the least common multiple of the site width
 (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Since the

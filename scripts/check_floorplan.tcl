@@ -221,6 +221,9 @@ if {$tile ne ""} {
   set aspect [expr {double([$die dx]) / [$die dy]}]
   check [expr {$aspect >= 0.9 && $aspect <= 1.1}] [format "tile: outline %.3f x %.3f um, aspect %.3f within 10%% of square" \
     [microns $tile [$die dx]] [microns $tile [$die dy]] $aspect]
+  # Outline frozen at RTL freeze (doc/floorplan.rst, Outline)
+  check [expr {[$die dx] == round([$tile getDbUnitsPerMicron] * 61.668) && [$die dy] == round([$tile getDbUnitsPerMicron] * 61.560)}] \
+    [format "tile: outline %.3f x %.3f um is the frozen 61.668 x 61.560 um" [microns $tile [$die dx]] [microns $tile [$die dy]]]
 
   set off_edge {}
   foreach bterm [$tile getBTerms] {
@@ -324,6 +327,32 @@ if {$top ne ""} {
     }
   }
   check [expr {$narrowest > 0 && $widest <= 10}] [format "top: channels %.3f to %.3f um, at most 10 um" $narrowest $widest]
+
+  # A full-height M7 strap that crosses a tile's side edge meets the tile
+  # grid's M8 straps, which stop at that edge, so its V7 cuts stand partly
+  # off M8 (V7.AUX.1 in top-r11).
+  set edges {}
+  foreach row {north south} {
+    foreach entry [dict get $rows $row] {
+      lappend edges [lindex $entry 0] [lindex $entry 1]
+    }
+  }
+  set crossing {}
+  foreach net {VDD VSS} {
+    set net_object [$top findNet $net]
+    if {$net_object eq "NULL"} continue
+    foreach swire [$net_object getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        foreach edge $edges {
+          if {[$box xMin] < $edge && $edge < [$box xMax]} {
+            lappend crossing [format "%s at x = %.3f um" $net [microns $top [$box xMin]]]
+          }
+        }
+      }
+    }
+  }
+  check [expr {[llength $crossing] == 0}] "top: no M7 supply strap crosses a tile's side edge ([llength $crossing] do[expr {[llength $crossing] ? ": [lrange $crossing 0 3]" : ""}])"
 
   check [expr {[$top getMaxRoutingLayer] == [layer_number $top M7]}] \
     "top: signal routing layers M[$top getMinRoutingLayer] to M[$top getMaxRoutingLayer], up to M7"

@@ -8,7 +8,7 @@ gds = "build/tile/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rxeq_tile.func.sdc"]
+sdc = ["constraints/rxeq_tile.func.sdc", "constraints/rxeq_tile.func_mode.sdc"]
 
 [[mode]]
 name = "shift"

@@ -6,8 +6,9 @@ link_design rxeq_tile
 read_strict_sdc constraints/rxeq_tile.func.sdc
 
 # CORE SIZE
-# The core is sized for the netlist as it will be after the scan swap, with
-# every flop counted as SDFHx1, at 62% utilization.
+# The outline is frozen from the routed tile-r21 (2,191.7 um2 of cells) at
+# 62% utilization, so the core no longer follows the netlist. The scan-swap
+# area is still reported for the floorplan check.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
@@ -26,18 +27,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.62
 set site_width 0.054
 set row_height 0.27
-set side [expr {sqrt($cell_area / $utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set rows [expr {2 * int(ceil($side / $row_height / 2))}]
+set sites 1102
+set rows 220
+set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "Tile cells %d, flops %d, cell area after scan swap %.1f um2" $cells $flops $cell_area]
-puts [format "Tile core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
+puts [format "Tile core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization after scan swap %.1f%%" \
   $core_width $core_height $rows $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # ROWS AND TRACKS
