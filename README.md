@@ -9,30 +9,33 @@ one-tap decision-feedback slicer resolved across the 12 phases in one cycle.
 Twelve hardened tiles (`rxeq_tile`), one per symbol phase, sit in two rows
 along a spine of top logic (`rxeq_top`).
 
-![Placed top with its twelve tiles](runs/top_placed.png)
+![Routed top with its twelve tiles (top-r11)](runs/top_routed.png)
 
-**Status: not signed off.** The tile passes its whole sign-off run
-(tile-r21). The top is placed and has its clock tree and global route, with
-no overflow, but is not yet routed in detail, so it has no GDS and no
-sign-off run. The RTL is not frozen.
+**Status: not signed off.** The tile passes its whole sign-off run with
+the frozen outline (tile-r22). The top has been routed to GDS and run
+through a whole sign-off run once (top-r11, SIGNOFF FAIL). Its misses are
+listed in `signoff/pending`, and top-r13, built with the fixes they led to
+and the frozen outlines, is under way. The RTL is frozen (doc/verification.rst,
+RTL freeze), and so are both outlines (doc/floorplan.rst).
 
 ## Targets and results
 
 | Item | Target | Tile | Top |
 |---|---|---|---|
-| Compute clock `clk` | 900 MHz (1,111 ps) at SS with 5% OCV, 30 ps setup uncertainty | +46.6 ps setup at SS, signed off (tile-r21) | +4.1 ps after the tree (top-r09), -31.2 ps at global route (top-r10), estimated parasitics |
-| Hold | 8 ps uncertainty, at FF | +10.1 ps, signed off (tile-r21) | +12.0 ps after the tree, +5.3 ps at global route (top-r10) |
+| Compute clock `clk` | 900 MHz (1,111 ps) at SS with 5% OCV, 30 ps setup uncertainty | +156.2 ps setup at SS, signed off (tile-r22) | -101.4 ps at SS, 129 endpoints (top-r11 sign-off) |
+| Hold | 8 ps uncertainty, at FF | +7.6 ps, signed off (tile-r22) | -2.6 ps from scan_in to the first flop of a chain (top-r11 sign-off) |
 | Fabric clock `cfg_clk` | 400 MHz, asynchronous | none in the tile | timed with the top above |
-| Scan shift | 100 MHz | +3,733 ps setup, +10.1 ps hold in shift mode, chains flushed (tile-r21, scan-tile) | placed top flushed through 13 chains (scan-top-placed); not routed |
+| Scan shift | 100 MHz | +3,713 ps setup, +7.6 ps hold in shift mode (tile-r22); chains flushed (scan-tile, tile-r20) | 13 chains flushed on the routed top-r11 (scan-top) |
 | Throughput | 12 decisions a cycle | bench `symbols_per_cycle` 12 | same bench |
 | Latency | at most 14 cycles ADC to decision | bench `latency_cycles` 13 | same bench |
-| Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | in the SDC; not judged on a routed top |
-| Vt mix | SLVT at most 25% of cells | 0.02% (tile-r21) | 0.4% placed (top-r08) |
-| Tile utilization | 62%, near square | 63.7% of the core, 60.642 x 61.020 um (tile-r21) | |
-| Channels | at most 10 um | | 5.886 um, spine 40.5 um, die 393.282 x 166.860 um |
-| Global-route overflow | zero in spine and channels | 0 (tile-r20, tile-r21) | 0 on every layer (top-r10) |
-| Static IR drop | 3% a rail (2% at the top, 1% in the tile) | 0.07% (tile-r21) | not run |
-| Size | tile about 24,000 cells, top about 17,000 | 16,415 placed, 15,822 synthesized (20 taps) | 56,245 placed (top-r08), 51,743 logic cells synthesized |
+| Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | port skew 51.5 ps, within sign-off's bar (top-r11) |
+| Vt mix | SLVT at most 25% of cells | 0.19% (tile-r22) | 0.4% placed (top-r08) |
+| Tile utilization | 62%, near-square outline frozen | 62.8% routed, 61.668 x 61.560 um (tile-r22) | |
+| Channels | at most 10 um | | 6.156 um, spine 42.12 um, die 400.788 x 169.560 um (frozen) |
+| Global-route overflow | zero in spine and channels | 0 (tile-r20, tile-r21) | 0 on every layer (top-r10, top-r11) |
+| Static IR drop | 3% a rail (2% at the top, 1% in the tile) | 0.08% (tile-r22) | 1.42% (top-r11 sign-off) |
+| Power | | 5.54 mW (tile-r22) | 84.7 mW, 65.5 mW of it in the tiles (top-r11 sign-off) |
+| Size | tile about 24,000 cells, top about 17,000 | 16,591 placed, 15,822 synthesized (20 taps) | 57,989 placed, 51,743 logic cells synthesized (top-r11) |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -42,8 +45,8 @@ The machine's `signoff` command is the project's sign-off, and only its
 `SIGNOFF PASS` counts. `make signoff` builds both levels to GDS and runs it
 on the tile, then on the top, followed by the scan flush of both levels,
 flat timing of the top with all twelve tiles, and the hand-off views.
-`signoff/pending` lists every check of the top that fails for now,
-because the top has no routed database yet, and the size check, which the
+`signoff/pending` lists every check of the top that failed in its last
+whole run (top-r11), with its figure, among them the size check, which the
 locked plan of 34,000 cells judges although the requirements leave the
 top's spine logic uncapped.
 
@@ -64,14 +67,15 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof and the four-state run (28 minutes in a fresh clone) |
+| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run and the RTL freeze check (28 minutes in a fresh clone) |
 | `make` | synthesis, floorplan, power grid, scan and placement of both levels |
-| `make tile-final`, `make top-final` | each level to its routed database and GDS |
+| `make tile-final`, `make top-final` | each level to its routed database and GDS; `make top-eco` stops at the top's ECO stage on the routed database |
 | `make signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing` and `handoff` |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model-check`, `make model-vectors` | the reference model's own checks, and the vectors in `tests/cases` |
 | `make xcheck`, `make check-stages`, `make formal` | the four-state run, the register-stage proof and the three sby proofs |
+| `make check-freeze`, `make rtl-freeze` | compare the RTL with `rtl/FROZEN`, or write that file anew after an RTL change with its reason |
 
 `build/` holds every result. Each stage writes its own database and runs
 again when the content of its inputs changes.
