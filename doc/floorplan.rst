@@ -509,15 +509,22 @@ the ADC window reach tiles in several columns from one driver in the spine:
 became a star of up to 260 um on one large buffer. Placement estimates hid
 this, and at global route one such net took 700 ps of wire (top-r11).
 
-After global placement, ``flow/top/broadcast.tcl`` gives each of these nets
-a line of ``BUFx4`` buffers on the spine's centre line: one buffer in each
-column that the net reaches, at the x of the column's pins (tile p and tile
-p + 6 have their pins at the same x), driving that column's two pins and
-the next column's buffer, outward from the driver on both sides. The driver
-keeps its loads in the spine and the first buffer of each side. Nets with
-more than 50 loads in the spine (``scan_en``) are left to repair. Repair then
-sizes the buffers and may add more, but removes none
+Ahead of global placement, ``flow/top/broadcast.tcl`` gives each of these
+nets a line of ``BUFx4`` buffers: one buffer for each column that the net
+reaches (tile p and tile p + 6 have their pins at the same x), driving that
+column's two pins and the next column's buffer, outward from the driver on
+both sides. The driver keeps its loads in the spine and the first buffer of
+each side. Each buffer joins the spine group nearest its column, and the
+placer spreads the buffers with the rest of the spine. Since nothing is
+placed yet, the driver's side is judged from the centre of its group's
+region. Nets with more than 50 loads in the spine (``scan_en``) are left to
+repair. Repair then sizes the buffers and may add more, but removes none
 (``repair_timing -skip_buffer_removal``), so the lines keep their shape.
+
+The lines were first built after global placement, with every buffer on the
+spine's centre row. In top-r13 legalizing those 3,554 overlapping buffers
+moved the spine's cells 25 um on average and up to 118 um, which left setup
+at -574 ps after repair (runs/top-r13.rst).
 
 Pins
 ~~~~

@@ -69,9 +69,9 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_macros.odb $(call top_stamp,4_pdn,flow/to
 	$(TOP_OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_pdn.log
 $(TOP_BUILD)/5_pins.odb: $(TOP_BUILD)/4_pdn.odb $(call top_stamp,5_pins,flow/top/pins.tcl)
 	$(TOP_OPENROAD) flow/top/pins.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_pins.log
-$(TOP_BUILD)/6_global.odb: $(TOP_BUILD)/5_pins.odb $(call top_stamp,6_global,flow/top/place.tcl flow/top/stitch.tcl $(TOP_TIMING))
+$(TOP_BUILD)/6_global.odb: $(TOP_BUILD)/5_pins.odb $(call top_stamp,6_global,flow/top/place.tcl flow/top/broadcast.tcl flow/top/stitch.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_global.log
-$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_global.odb $(call top_stamp,7_place,flow/top/repair.tcl flow/top/broadcast.tcl flow/top/regions.tcl $(TOP_TIMING))
+$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_global.odb $(call top_stamp,7_place,flow/top/repair.tcl flow/top/regions.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_place.log
 
 # CLOCK TREE TO ROUTING

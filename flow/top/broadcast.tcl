@@ -9,6 +9,12 @@
 # pins and the next column's buffer, outward from the driver on both sides.
 # The driver keeps its loads in the spine and the first buffer of each side.
 # Nets with more than 50 loads in the spine (scan_en) are left to repair.
+# The lines are built ahead of global placement, which places their buffers
+# with the rest. Built after it (top-r13), the 3,554 buffers overlapped on the
+# centre row, and legalizing them pushed the spine's cells up to 118 um
+# outward, which left setup at -574 ps after repair. Each buffer joins the
+# spine group nearest its column, and a driver counts at the centre of its
+# group's region, since no cell is placed yet.
 proc build_broadcast_lines {master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -24,6 +30,12 @@ proc build_broadcast_lines {master_name} {
     }
   }
   set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
+  set groups {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} continue
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lappend groups [list $group [$box xMin] [$box xMax]]
+  }
 
   # The nets first, since new nets join the block's list.
   set candidates {}
@@ -35,8 +47,11 @@ proc build_broadcast_lines {master_name} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
-        set box [$inst getBBox]
-        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set group [$inst getGroup]
+        if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+          set box [lindex [[$group getRegion] getBoundaries] 0]
+          set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
       } elseif {[[$inst getMaster] isBlock]} {
         set box [$iterm getBBox]
         dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $iterm
@@ -79,11 +94,25 @@ proc build_broadcast_lines {master_name} {
           $iterm connect $line
         }
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] $spine_centre
-        $buffer setPlacementStatus PLACED
+        [nearest_group $groups $x] addInst $buffer
         incr buffers
         set feed $line
       }
     }
   }
   puts "broadcast lines: $buffers buffers on [llength $candidates] nets"
+}
+
+proc nearest_group {groups x} {
+  set best ""
+  set best_distance Inf
+  foreach entry $groups {
+    lassign $entry group x1 x2
+    set distance [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+    if {$distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  return $best
 }

@@ -2,6 +2,10 @@ set top_build $::env(TOP_BUILD)
 read_db $top_build/5_pins.odb
 source $::env(ROOT)/flow/top/timing.tcl
 
+# BROADCAST NETS
+source $::env(ROOT)/flow/top/broadcast.tcl
+build_broadcast_lines BUFx4_ASAP7_75t_L
+
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps none of its trial buffers. They would join the
 # spine groups of their drivers and crowd the west region with repeaters for

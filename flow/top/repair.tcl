@@ -2,11 +2,7 @@ set top_build $::env(TOP_BUILD)
 read_db $top_build/6_global.odb
 source $::env(ROOT)/flow/top/timing.tcl
 source $::env(ROOT)/flow/top/regions.tcl
-source $::env(ROOT)/flow/top/broadcast.tcl
 set block [ord::get_db_block]
-
-# BROADCAST NETS
-build_broadcast_lines BUFx4_ASAP7_75t_L
 
 # ELECTRICAL REPAIR
 # Repeaters on the nets from the north edge to the south tiles land over the
