@@ -42,3 +42,5 @@ tile-r22,tile,route,029573d,-10.6,-225.0,-0.2,0,0,16591,2219.7
 tile-r22,tile,signoff,029573d,156.2,0.0,7.6,0,0,16591,2219.7
 top-r13,top,place,cd0bd6b,-574.4,-566194.8,5.1,,,59599,7051.0
 top-r14,top,place,0e7aea4,5.0,0.0,5.0,,,59179,6973.0
+top-r14,top,cts,0e7aea4,-0.5,-0.5,12.0,,,,
+top-r14,top,global_route,0e7aea4,1.4,0.0,8.0,0,,,
