@@ -86,3 +86,24 @@ check-final: $(TOP_FINAL).odb $(TILE_FINAL).odb
 	set -o pipefail; TILE_ODB=$(TILE_FINAL).odb TOP_ODB=$(TOP_FINAL).odb \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan_final.log
 	set -o pipefail; $(PYTHON) scripts/check_stages.py $(TOP_FINAL).v --liberty $(FINAL_STAGE_LIBERTY) | tee $(BUILD)/checks/stages_final.log
+
+# FOUR-STATE RUN ON THE NETLISTS
+# The bench of make xcheck on the final netlists of both levels, with the
+# scan flush's cell models from the kit's Liberty. Taps and fill have no
+# Liberty and get empty modules. XCHECK_TOP_NETLIST names another top
+# netlist, such as one written from the routed database ahead of the ECO.
+XCHECK_NETLIST_DIR := $(BUILD)/xcheck_netlist
+XCHECK_TOP_NETLIST ?= $(TOP_FINAL).v
+
+.PHONY: xcheck-netlist
+signoff: xcheck-netlist
+xcheck-netlist: $(TOP_FINAL).odb $(TILE_FINAL).odb
+	@mkdir -p $(XCHECK_NETLIST_DIR)
+	yosys -q -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(XCHECK_NETLIST_DIR)/cells.v" \
+	  > $(XCHECK_NETLIST_DIR)/cells.log 2>&1
+	for cell in $$(cat $(XCHECK_TOP_NETLIST) $(TILE_FINAL).v | grep -oE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' | sort -u); do \
+	  echo "module $$cell(); endmodule"; done > $(XCHECK_NETLIST_DIR)/physical.v
+	iverilog -g2012 -o $(XCHECK_NETLIST_DIR)/xcheck.vvp -s xcheck_tb tb/xcheck_tb.v tb/cells/icg_model.v \
+	  $(XCHECK_NETLIST_DIR)/cells.v $(XCHECK_NETLIST_DIR)/physical.v $(XCHECK_TOP_NETLIST) $(TILE_FINAL).v
+	set -o pipefail; vvp -n $(XCHECK_NETLIST_DIR)/xcheck.vvp | tee $(XCHECK_NETLIST_DIR)/xcheck.log
+	@grep -qx "XCHECK PASS" $(XCHECK_NETLIST_DIR)/xcheck.log && ! grep -q "XCHECK FAIL" $(XCHECK_NETLIST_DIR)/xcheck.log

@@ -86,7 +86,7 @@ proc build_broadcast_lines {master_name} {
         set name bcast_$index
         incr index
         set buffer [odb::dbInst_create $block $master $name]
-        set line [odb::dbNet_create $block $name]
+        set line [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $line
         foreach iterm [dict get $columns $x] {

@@ -68,7 +68,7 @@ foreach leaf [$block getInsts] {
     set far $rest
     set name [$leaf getName]_split$split
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net

@@ -162,7 +162,7 @@ set entry_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
 proc new_buffer {master name location input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -236,7 +236,7 @@ proc insert_delay {input master name} {
   set block [ord::get_db_block]
   set input_net [$input getNet]
   set delay [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   $input disconnect
   [$delay findITerm A] connect $input_net
