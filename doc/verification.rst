@@ -34,6 +34,10 @@ formal proofs.
      - ``make xcheck``
      - Icarus
      - yes
+   * - Four-state run on the netlists of both levels
+     - ``make xcheck-netlist``
+     - Yosys, Icarus
+     - no
    * - Register stages into every tile
      - ``make check-stages``
      - Yosys, Python
@@ -663,6 +667,13 @@ Both resets are released after 20 ``clk`` cycles. The run then checks:
 It prints ``XCHECK PASS`` or ``XCHECK FAIL`` with the cause, and has a
 watchdog of 20 us. On commit 4cdc1af it passed in 3 s. It covers only the
 reset sequence above, not the bench's traffic.
+
+``make xcheck-netlist`` runs the same bench on the top's final netlist with
+the routed tile's netlist inside, on cell models that Yosys writes from the
+kit's Liberty, and is part of ``make signoff``. It passed on the placed
+top-r14 with the routed tile-r22 and failed on a copy with ``dec_valid``
+cut from its driver (runs/xcheck-netlist.txt). It has not yet run on a
+routed top.
 
 Register stages
 ---------------
