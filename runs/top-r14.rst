@@ -77,3 +77,10 @@ Commit 99ff767 builds the last of these: every sink over 20 um from its leaf
 buffer goes to a new buffer of the leaf's size at the centre of its group.
 top-r14 itself keeps its old tree, so its clock-pin slew is expected to
 fail sign-off.
+
+Detailed routing of top-r14 was stopped after 26 minutes. The four-state
+run on its placed netlist had shown that the broadcast lines and the tile
+clock tree give each new net the name of its buffer, which no Verilog
+reader accepts (runs/xcheck-netlist.txt), so top-r14's netlist could not
+serve the netlist checks of sign-off. With that and the clock-tree fix,
+top-r15 starts again from global placement.
