@@ -11,6 +11,18 @@ set reports $top_build/reports
 # GLOBAL ROUTE
 # The tiles block M1 to M5 over their whole area, so nets cross them on M6
 # and M7 between the straps, and the spine and channels take the rest.
+# The tree's non-default rules are taken off: in top-r15 the incremental
+# route inside repair_timing stopped with an edge usage of 65535 (GRT-0229),
+# an underflow, on a design whose clock nets carried them.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "non-default rules taken off $cleared nets"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_iterations 100 \
