@@ -44,3 +44,6 @@ top-r13,top,place,cd0bd6b,-574.4,-566194.8,5.1,,,59599,7051.0
 top-r14,top,place,0e7aea4,5.0,0.0,5.0,,,59179,6973.0
 top-r14,top,cts,0e7aea4,-0.5,-0.5,12.0,,,,
 top-r14,top,global_route,0e7aea4,1.4,0.0,8.0,0,,,
+top-r15,top,place,38ea0ac,5.0,0.0,5.0,,,59179,6973.0
+top-r15,top,cts,38ea0ac,5.2,0.0,12.0,,,,
+top-r15,top,global_route,ba8e005,3.0,0.0,8.0,0,,,
