@@ -15,10 +15,10 @@ along a spine of top logic (`rxeq_top`).
 the frozen outline (tile-r22). The top has been routed to GDS and run
 through a whole sign-off run once (top-r11, SIGNOFF FAIL), and its misses
 are listed in `signoff/pending`. The top on the frozen outlines with the
-fixes they led to (top-r14) reached global route with +1.4 ps of setup, +8.0
-ps of hold and no overflow, and is built again as top-r15 with a new clock
-tree and legal net names. The RTL is frozen (doc/verification.rst, RTL
-freeze), and so are both outlines (doc/floorplan.rst).
+fixes they led to (top-r15) reaches global route with +3.0 ps of setup at
+SS, +8.0 ps of hold at FF, no overflow and 49.0 ps of clock-pin slew at TT,
+and is not yet routed in detail. The RTL is frozen (doc/verification.rst,
+RTL freeze), and so are both outlines (doc/floorplan.rst).
 
 ## Targets and results
 
