@@ -668,10 +668,15 @@ layer.
 1. Register tree (``flow/top/cts.tcl``). The twelve tiles' ``clk`` pins are
    taken off the ``clk`` net, and the builder makes a tree to the spine's
    registers and clock gates alone: a ``BUFx12`` root, ``BUFx4`` to
-   ``BUFx12`` buffers, clusters of at most 30 sinks within 40 um. With the
+   ``BUFx12`` buffers, clusters of at most 12 sinks within 20 um. With the
    tiles on the net, the builder had put the tiles and the clock gates on one
    macro tree balanced to the tiles' insertion, which clocked the gated
-   registers early.
+   registers early. The spine's registers lie sparse, so the builder kept
+   few clusters within 20 um: leaves of 30 sinks spanned up to 81 um and
+   read 107 ps of clock-pin slew at TT after global route, against the 60 ps
+   that sign-off allows (top-r14). Every sink over 20 um from its leaf buffer
+   now moves to a new buffer of the same size at the centre of its group,
+   which brought top-r15 to 49 ps.
 2. Port registers and tile tree (``flow/top/cts_repair.tcl``), below.
 
 The SDC is read again once the tree exists, so that the port budgets count
