@@ -1,14 +1,17 @@
 # Cotoneaster-RXEQ build
 #
 # make            synthesis, floorplan and placement of both levels
-# make signoff    every level to GDS, then signoff, the project checks and
+# make -j 2 signoff
+#                 every level to GDS, then signoff, the project checks and
 #                 the hand-off views in build/handoff
 # make test       what CI runs
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := build
-THREADS ?= 8
+# Each tool run takes THREADS threads, and results repeat exactly only at
+# one count: make -j 2 signoff runs two jobs of 7 on the machine's 15 cores.
+THREADS ?= 7
 PYTHON ?= python3
 
 export ROOT BUILD THREADS PYTHON

@@ -84,7 +84,7 @@ $(TILE)/4_place.odb: $(TILE)/3_1_global_place.odb $(call tile_stamp,4_place,$(TI
 	$(call tile_stage,flow/tile/place.tcl,4_place)
 
 # CLOCK TREE TO ROUTING
-$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(call tile_stamp,5_cts,$(TILE_LATE) flow/tile/cts.tcl)
+$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(call tile_stamp,5_cts,$(TILE_LATE) flow/tile/cts.tcl scripts/clock_sinks.tcl)
 	$(call tile_stage,flow/tile/cts.tcl,5_cts)
 
 $(TILE)/6_grt.odb: $(TILE)/5_cts.odb $(call tile_stamp,6_grt,$(TILE_LATE) flow/tile/global_route.tcl scripts/overflow_report.tcl)
@@ -94,7 +94,7 @@ $(TILE)/7_drt.odb: $(TILE)/6_grt.odb $(call tile_stamp,7_drt,$(TILE_SETUP) flow/
 	$(call tile_stage,flow/tile/detail_route.tcl,7_drt)
 
 # Fill, the final database, its DEF, netlist and SPEF.
-$(TILE)/6_final.odb: $(TILE)/7_drt.odb $(call tile_stamp,6_final,$(TILE_LATE) flow/tile/final.tcl)
+$(TILE)/6_final.odb: $(TILE)/7_drt.odb $(call tile_stamp,6_final,$(TILE_LATE) flow/tile/final.tcl scripts/clock_sinks.tcl)
 	$(call tile_stage,flow/tile/final.tcl,6_final)
 
 # GDS

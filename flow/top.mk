@@ -75,9 +75,9 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_global.odb $(call top_stamp,7_place,flo
 	$(TOP_OPENROAD) flow/top/repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_place.log
 
 # CLOCK TREE TO ROUTING
-$(TOP_BUILD)/8_cts_tree.odb: $(TOP_BUILD)/7_place.odb $(call top_stamp,8_cts_tree,flow/top/cts.tcl $(TOP_TIMING))
+$(TOP_BUILD)/8_cts_tree.odb: $(TOP_BUILD)/7_place.odb $(call top_stamp,8_cts_tree,flow/top/cts.tcl scripts/clock_sinks.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_cts_tree.log
-$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts_tree.odb $(call top_stamp,8_cts,flow/top/cts_repair.tcl flow/top/clock_arrivals.tcl flow/top/regions.tcl $(TOP_TIMING))
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts_tree.odb $(call top_stamp,8_cts,flow/top/cts_repair.tcl scripts/clock_sinks.tcl flow/top/clock_arrivals.tcl flow/top/regions.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/cts_repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_cts.log
 $(TOP_BUILD)/9_grt.odb: $(TOP_BUILD)/8_cts.odb $(call top_stamp,9_grt,flow/top/global_route.tcl flow/top/regions.tcl scripts/overflow_report.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/9_grt.log
@@ -108,7 +108,7 @@ $(TOP_BUILD)/13_vt.odb: $(TOP_BUILD)/12_eco.odb $(TOP_BUILD)/12_eco.spef $(call 
 	$(TOP_OPENROAD) flow/top/vt_swap.tcl 2>&1 | tee $(TOP_BUILD)/logs/13_vt.log
 
 # Fill, the final database, its DEF, netlist and SPEF.
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/13_vt.odb $(call top_stamp,6_final,flow/top/final.tcl flow/top/clock_arrivals.tcl $(TOP_TIMING))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/13_vt.odb $(call top_stamp,6_final,flow/top/final.tcl scripts/clock_sinks.tcl flow/top/clock_arrivals.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
 # GDS

@@ -40,3 +40,15 @@ check-freeze:
 	@cd rtl && grep -v '^#' FROZEN | sha1sum --check --quiet || { echo "FAIL freeze: a frozen RTL file differs"; exit 1; }
 	@cd rtl && test "$$(ls *.v | sort)" = "$$(grep -v '^#' FROZEN | awk '{print $$2}')" || { echo "FAIL freeze: the RTL files are not the frozen set"; exit 1; }
 	@echo "PASS freeze: $$(grep -vc '^#' rtl/FROZEN) RTL files as frozen"
+
+# CLOCK SINKS
+# The flow stops on a clock buffer or inverter that drives nothing
+# (scripts/clock_sinks.tcl, called after each level's tree and before its
+# final database). This self-test plants one on the tile's placed database
+# and fails unless the check refuses it.
+.PHONY: check-clock-sinks
+test: check-clock-sinks
+check-clock-sinks: $(BUILD)/tile/3_1_global_place.odb
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; SINKS_DB=$< openroad -no_init -no_splash -exit scripts/clock_sinks_selftest.tcl 2>&1 | tee $(BUILD)/checks/clock_sinks_selftest.log
+	@grep -q "^PASS clock sink check" $(BUILD)/checks/clock_sinks_selftest.log

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 104000
 
 [limits]
 ir_drop_pct = 2.0
@@ -59,3 +59,7 @@ min = 12
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 67957.7

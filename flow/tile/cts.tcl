@@ -1,11 +1,15 @@
 source flow/tile/setup.tcl
 source flow/tile/figures.tcl
+source scripts/clock_sinks.tcl
 load_stage $tile_dir/4_place.odb constraints/rxeq_tile.func.sdc
 
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, where M4 and M5, which
 # carry the trunk, have 20. The tree is sized on M5 so that it is not
-# overbuilt against a wire that the router never draws.
+# overbuilt against a wire that the router never draws. The builder's dummy
+# loads are left out: each is an inverter that drives nothing, which the
+# flow refuses in a hand-off netlist (scripts/clock_sinks.tcl); tile-r22
+# had 13.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M2-M5
 clock_tree_synthesis \
@@ -14,6 +18,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 20 \
+  -dont_use_dummy_load \
   -repair_clock_nets
 global_connect
 
@@ -65,4 +70,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 stage_figures 5_cts [dict create clock_buffers $clock_buffers clock_slew_ps $slew]
 
+check_clock_sinks "clock tree"
 write_db $tile_dir/5_cts.odb

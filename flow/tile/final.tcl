@@ -1,5 +1,6 @@
 source flow/tile/setup.tcl
 source flow/tile/figures.tcl
+source scripts/clock_sinks.tcl
 set ::clock_tree_built 1
 load_stage $tile_dir/7_drt.odb constraints/rxeq_tile.func.sdc
 set reports $tile_dir/reports
@@ -16,6 +17,7 @@ set antenna_nets [check_antennas -report_file $reports/6_final_antennas.txt]
 
 # DATABASE
 # Written before extraction, which drops the router's patches.
+check_clock_sinks "final"
 write_db $tile_dir/6_final.odb
 write_def $tile_dir/6_final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $tile_dir/6_final.v

@@ -1,6 +1,7 @@
 set top_build $::env(TOP_BUILD)
 read_db $top_build/7_place.odb
 source $::env(ROOT)/flow/top/timing.tcl
+source $::env(ROOT)/scripts/clock_sinks.tcl
 set block [ord::get_db_block]
 
 # TILES OFF THE TREE
@@ -42,19 +43,24 @@ clock_tree_synthesis \
 # Sinks over 20 um from their leaf buffer go to new buffers of the same
 # size, each at the centre of a group of sinks within 20 um of its seed,
 # the farthest sink left. The new buffers hang on the leaf's own parent net,
-# and the next stage levels their delay with the rest.
+# and the next stage levels their delay with the rest. Where no sink lies
+# within 20 um of the leaf buffer, the leaf buffer itself moves to its first
+# group's centre and keeps that group: in top-r15 a new buffer took every
+# sink of clkbuf_leaf_28_clk_regs, which was left driving nothing.
 set reach [ord::microns_to_dbu 20.0]
 set split 0
+set moved 0
 foreach leaf [$block getInsts] {
   if {![string match clkbuf_leaf_* [$leaf getName]]} continue
   set output [$leaf findITerm Y]
   set parent [[$leaf findITerm A] getNet]
   lassign [$leaf getLocation] leaf_x leaf_y
   set far {}
+  set near 0
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} { lappend far [list $iterm $x $y] }
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} { lappend far [list $iterm $x $y] } else { incr near }
   }
   while {[llength $far]} {
     set far [lsort -integer -decreasing -index 1 $far]
@@ -66,27 +72,40 @@ foreach leaf [$block getInsts] {
       if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} { lappend group $entry } else { lappend rest $entry }
     }
     set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    if {$near == 0} {
+      # The leaf buffer keeps this group and moves to it.
+      $leaf setLocation {*}$centre
+      $leaf setPlacementStatus PLACED
+      set near [llength $group]
+      incr moved
+      continue
+    }
     set name [$leaf getName]_split$split
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach entry $group {
       lassign $entry iterm x y
       $iterm disconnect
       $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setLocation {*}$centre
     $buffer setPlacementStatus PLACED
     incr split
   }
 }
-puts "leaf split: $split new leaf buffers"
+puts "leaf split: $split new leaf buffers, $moved leaf buffers moved to their sinks"
+check_clock_sinks "clock tree"
 
 global_connect
 write_db $top_build/8_cts_tree.odb

@@ -3,6 +3,7 @@ read_db $top_build/8_cts_tree.odb
 source $::env(ROOT)/flow/top/timing.tcl
 source $::env(ROOT)/flow/top/regions.tcl
 source $::env(ROOT)/flow/top/clock_arrivals.tcl
+source $::env(ROOT)/scripts/clock_sinks.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_wire_rc -clock -layer M5
@@ -355,4 +356,5 @@ puts [format "setup slack SS %.1f ps, TNS SS %.1f ps; hold slack SS %.1f ps, FF 
   [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
 clock_arrivals $reports/8_cts_arrivals.txt "build/top/8_cts.odb, placement parasitics"
 
+check_clock_sinks "clock tree repair"
 write_db $top_build/8_cts.odb

@@ -72,7 +72,7 @@ The project needs these installed tools:
 | `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run and the RTL freeze check (28 minutes in a fresh clone) |
 | `make` | synthesis, floorplan, power grid, scan and placement of both levels |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; `make top-eco` stops at the top's ECO stage on the routed database |
-| `make signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing` and `handoff` |
+| `make -j 2 signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing`, the floorplan and register-stage checks on the final databases (`check-final`), the four-state run on the netlists (`xcheck-netlist`) and `handoff`; two jobs of 7 threads (`THREADS`, pinned in the Makefile) |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model-check`, `make model-vectors` | the reference model's own checks, and the vectors in `tests/cases` |
