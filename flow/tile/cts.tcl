@@ -7,9 +7,10 @@ load_stage $tile_dir/4_place.odb constraints/rxeq_tile.func.sdc
 # The platform estimates clock wires at 51 ohm/um, where M4 and M5, which
 # carry the trunk, have 20. The tree is sized on M5 so that it is not
 # overbuilt against a wire that the router never draws. The builder's dummy
-# loads are left out: each is an inverter that drives nothing, which the
-# flow refuses in a hand-off netlist (scripts/clock_sinks.tcl); tile-r22
-# had 13.
+# loads (clkload*) stay. Without them the skew at SS rose from 13.5 to
+# 20.4 ps after the tree, and the incremental route of the next stage's
+# repair stopped with GRT-0228 (a usage of 65530, the router's counter
+# wrapped) in the closure milestone's first clean rebuild.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M2-M5
 clock_tree_synthesis \
@@ -18,7 +19,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 20 \
-  -dont_use_dummy_load \
   -repair_clock_nets
 global_connect
 
