@@ -417,7 +417,15 @@ top's own logic sits in the spine, and the channels between tiles carry
 wires and repeaters only.
 
 The floorplan stage derives the top outline from the tile's abstract. With
-the tile outline frozen, the top outline below is frozen with it.
+the tile outline frozen, the top outline below is frozen with it. Both
+outlines are goals of sign-off: at most 3,796.3 um2 for the tile and
+67,957.7 um2 for the top.
+
+The size plan was corrected to the measured design. The tile synthesizes
+to 15,822 cells (sign-off run of tile-r22) against a first estimate of
+24,000, and the top's own logic to 51,743 (sign-off run of top-r15) against
+17,000. The spine logic has no cap, and the cell limits are twice these
+sizes (32,000 and 104,000).
 
 Outline
 ~~~~~~~
@@ -800,6 +808,27 @@ renames any net that kept a port's name after the scan stitch moved the
 port off it. Such a net is written to Verilog as the port's bit, which
 joined each tile chain's output to its scan port in top-r15 and failed the
 structure, equivalence and RTL checks of sign-off.
+
+Timing margin
+~~~~~~~~~~~~~
+
+The top meets timing by small margins, and these are the places to find
+more, first item first:
+
+- Clock skew of the spine registers. ``clk`` reaches them over 112 ps at
+  SS (350.3 to 462.7 ps, top-r15), and that skew sets most of the setup
+  paths that the ECO and the Vt swaps met. The latest leaves sit beside the
+  root, behind a level-4 buffer 55 um away whose net spends 45 ps in wire.
+  Leaf buffers with 10 to 13 registers take 50 to 58 ps where the split
+  leaves with 2 or 3 take 30 ps, and gated branches arrive 30 to 60 ps
+  early (runs/top-r15.rst, Clock tree reading). A tree built by
+  ``clock_tree_synthesis -clk_nets`` on our own trunk, with the leaf size
+  held to about 8 registers, should remove most of it. It needs a run from
+  the tree.
+- The ECO's repair estimates changed nets from placement, about 20% under
+  the extraction, so each round gains less than it foresees.
+- Hold at FF rests on the tiles' views, which read 4 to 6 ps better than
+  flat timing on paths inside a tile.
 
 Checks
 ~~~~~~

@@ -379,6 +379,27 @@ plan's estimate, and the function is kept whole rather than padded. The
 tile then has about 490 pins, the window spans 31 history samples, and
 the FFE has 7 pre-cursor and 12 post-cursor taps.
 
+The plan's first estimates were 24,000 cells a tile and 17,000 for the
+top's own logic. The size plan was corrected to the measured design, and
+each level's cell limit is now twice its corrected size. The top's spine
+logic has no cap of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Measured (logic cells, synthesized)
+     - Cell limit
+   * - ``rxeq_tile``
+     - 24,000
+     - 15,822 (sign-off run of tile-r22)
+     - 32,000
+   * - ``rxeq_top``
+     - 17,000
+     - 51,743 (sign-off run of top-r15)
+     - 104,000
+
 Pipeline and latency
 --------------------
 

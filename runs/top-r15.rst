@@ -196,3 +196,63 @@ Weaknesses seen and left open:
   clock power, and the flat timing counts it among 157 drivers without
   parasitics (the other 156 are the tiles' own dummy clock loads).
 - The ECO's legalization still moves a few new cells up to 32.5 um.
+
+Clock tree reading
+------------------
+
+We read the register tree of the final database with its extraction at SS
+(``make clock-reading``, runs/top-r15-clock-tree.txt). Late arrivals of
+``clk`` at the 3,412 spine registers run from 373.0 to 492.5 ps. Sign-off's
+mean of early and late gives 350.3 to 462.7 ps over the 3,275 registers it
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decile
+     - Arrival (ps)
+     - Depth
+     - Trunk (ps)
+     - Leaf buffer (ps)
+     - Leaf wire (ps)
+   * - earliest
+     - 410.7
+     - 2
+     - 382.2
+     - 27.7
+     - 0.8
+   * - middle
+     - 440.0
+     - 6
+     - 398.1
+     - 40.6
+     - 1.3
+   * - latest
+     - 467.6
+     - 9
+     - 414.4
+     - 51.9
+     - 1.4
+
+The leaf wires are short everywhere (1 to 2 ps). The spread comes from
+three places:
+
+- The latest leaves are not at the far ends of the spine. They lie within
+  30 um of the root at the centre (``clkbuf_leaf_154`` to ``_159``), and
+  their level-4 buffer, ``clkbuf_4_3__f_clk_regs``, stands 55 um west of
+  them after the builder's branch ran 100 um west and came back. Its net
+  feeds 12 leaves and costs 45 ps of wire, against 6.5 ps on the
+  corresponding net at the east end. Their trunk arrives at 430 ps, against
+  381 ps at the east end.
+- Leaf buffers (BUFx8) with 10 to 13 registers take 50 to 58 ps. The
+  buffers that the leaf split added keep 2 or 3 registers and take 30 ps,
+  so the split leaves run early.
+- Gated branches (the LMS tap clocks, the configuration read clock, the
+  gain divider) have two or three levels after their gate and arrive 30 to
+  60 ps ahead of the ungated leaves. The builder balances gated against
+  free branches only coarsely.
+
+No change went into the rebuild for this. Each of the three needs a new
+tree and a run from the tree to judge, and the margins that the ECO and the
+Vt swaps reach hold without it. It is the first item for timing margin in
+the floorplan notes.

@@ -107,3 +107,13 @@ xcheck-netlist: $(TOP_FINAL).odb $(TILE_FINAL).odb
 	  $(XCHECK_NETLIST_DIR)/cells.v $(XCHECK_NETLIST_DIR)/physical.v $(XCHECK_TOP_NETLIST) $(TILE_FINAL).v
 	set -o pipefail; vvp -n $(XCHECK_NETLIST_DIR)/xcheck.vvp | tee $(XCHECK_NETLIST_DIR)/xcheck.log
 	@grep -qx "XCHECK PASS" $(XCHECK_NETLIST_DIR)/xcheck.log && ! grep -q "XCHECK FAIL" $(XCHECK_NETLIST_DIR)/xcheck.log
+
+# CLOCK TREE READING
+# Late arrival of clk at SS at every spine register, with the trunk, leaf
+# buffer and leaf wire that make it up, by decile and by leaf. It judges
+# nothing.
+.PHONY: clock-reading
+clock-reading: $(TOP_FINAL).odb
+	@mkdir -p $(BUILD)/reading
+	set -o pipefail; READ_DB=$(TOP_FINAL).odb READ_SPEF=$(TOP_FINAL).spef READ_OUT=$(BUILD)/reading/clock_tree.txt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree_reading.tcl 2>&1 | tail -n 40
