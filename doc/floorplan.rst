@@ -827,8 +827,9 @@ more, first item first:
   the tree.
 - The ECO's repair estimates changed nets from placement, about 20% under
   the extraction, so each round gains less than it foresees.
-- Hold at FF rests on the tiles' views, which read 4 to 6 ps better than
-  flat timing on paths inside a tile.
+- Hold at FF is thin at both readings (+4.0 ps in sign-off on the tiles'
+  views and +3.6 ps in flat timing, top-r15), and the ECO repairs hold to
+  its margin and no further.
 
 Checks
 ~~~~~~
