@@ -60,8 +60,10 @@ four-state run on the RTL passed on commit fca929f.
      - Four-state run (``make xcheck``). It writes ``CONTROL`` with every
        freeze bit set, ``THRESHOLD_LOW`` and FFE tap 1, applies ``rst_n``
        alone for 16 cycles, and reads the seven static registers and ``ID``
-       at their reset values and tap 1, the DFE tap and both weights as
-       known values.
+       at their reset values, and all 20 FFE taps, the DFE tap, both
+       weights, ``NCO_FREQ``, ``NCO_OFFSET``, ``NOTCH_COEF``,
+       ``ERROR_POWER`` and ``STATUS`` as known values. With the reset of
+       ``nco_offset`` taken out of a copy of the RTL, it failed 25 reads.
 
        Bench run ``resets`` (``make bench-resets``) writes random values to
        the static registers, one FFE tap, the DFE tap and both weights,
@@ -74,9 +76,6 @@ four-state run on the RTL passed on commit fca929f.
        cycles later. Bench run ``config`` reads back every coefficient
        written while its group is frozen.
 
-       A gap remains, since the four-state run reads only tap 1 of the 20
-       FFE taps and none of ``NCO_OFFSET``, ``NOTCH_COEF``, ``NCO_FREQ``,
-       ``ERROR_POWER`` and ``STATUS``.
      - ``build/xcheck``, runs/xcheck-netlist.txt, ``build/bench``,
        runs/top-signoff.txt
    * - R2
@@ -345,8 +344,6 @@ four-state run on the RTL passed on commit fca929f.
 Open points
 -----------
 
-- R1. The four-state run reads one FFE tap and none of the NCO, notch and
-  monitor registers after the ``clk`` reset.
 - R5. On the RTL, each degenerate NCO word is held for about 5,000 cycles,
   less than the 12,000 that the overflow of the unloaded inverse takes.
 - R6. The bench judges the canceller by the whole error power, not by the

@@ -36,7 +36,7 @@ top-grt: $(TOP_BUILD)/9_grt.odb
 top-route: $(TOP_BUILD)/10_drt.odb
 top-eco: $(TOP_BUILD)/13_vt.odb
 top-final: $(TOP_BUILD)/6_final.gds
-top-picture: runs/top_placed.png runs/top_routed.png
+top-picture: runs/top_placed.png runs/top_routed.png runs/top_plan.png
 
 # Floorplan and scan targets of both levels, on the newest placed databases.
 check-floorplan: top-ci
@@ -134,6 +134,12 @@ top-signoff: $(TOP_BUILD)/6_final.gds tile-signoff
 # PICTURE
 runs/top_routed.png: $(TOP_BUILD)/6_final.gds flow/top/picture_routed.py
 	klayout -zz -rd gds_file=$(TOP_BUILD)/6_final.gds -rd png_file=$@ -r flow/top/picture_routed.py
+
+# The plan is drawn from the database, which keeps the regions and net types
+# that the GDS has lost. OpenROAD's Python runs it, since it imports both
+# odb and KLayout's modules.
+runs/top_plan.png: $(TOP_BUILD)/6_final.odb flow/top/picture_plan.py
+	openroad -python -no_splash -threads 1 flow/top/picture_plan.py $< $@
 
 # POWER SOURCES
 # The bump feed points that the power grid stage finds on the M9 straps go

@@ -195,10 +195,17 @@ module xcheck_tb;
     read_register(12'h004, 32'h00000040, 1'b1);
     read_register(12'h005, 32'h00000020, 1'b1);
     read_register(12'h006, 32'h00000000, 1'b1);
-    read_register(12'h101, 32'h00000000, 1'b0);
+    for (index = 0; index < 20; index = index + 1) begin
+      read_register(12'h100 + index, 32'h00000000, 1'b0);
+    end
     read_register(12'h140, 32'h00000000, 1'b0);
     read_register(12'h141, 32'h00000000, 1'b0);
     read_register(12'h142, 32'h00000000, 1'b0);
+    read_register(12'h143, 32'h00000000, 1'b0);
+    read_register(12'h144, 32'h00000000, 1'b0);
+    read_register(12'h145, 32'h00000000, 1'b0);
+    read_register(12'h180, 32'h00000000, 1'b0);
+    read_register(12'h181, 32'h00000000, 1'b0);
     read_register(12'h1FF, 32'h52584551, 1'b1);
 
     for (index = 0; index < 20; index = index + 1) begin
