@@ -235,8 +235,9 @@ four-state run on the RTL passed on commit fca929f.
        decision registers. The first tree (top-r09, placement parasitics)
        gave 419 ps and 270 ps, and 431 ps and 276 ps.
 
-       A gap remains, since the integration notes still give the top-r09
-       figures. They must take those of the release run.
+       The integration notes give the routed top-r15's figures, written by
+       ``make integration-figures`` (``flow/top/integration_figures.tcl``,
+       one session a corner). They must take those of the release run.
      - runs/top-signoff.txt, runs/top-r16.rst,
        ``build/top/reports/6_final_arrivals.txt``, runs/flat-timing.txt,
        runs/top-r09.rst
@@ -245,7 +246,8 @@ four-state run on the RTL passed on commit fca929f.
        offered. An asynchronous fall of ``cfg_in_ready`` can reach the
        engine and not the controller, so an accepted word is lost.
      - medium
-     - ``cfg_in_ready`` is a ``cfg_clk`` register. A ``clk`` reset reaches it
+     - ``cfg_in_ready`` is decoded from ``cfg_clk`` registers alone and
+       gated by its own domain's ``cfg_rst_n``. A ``clk`` reset reaches it
        only through the synchronized reset state, on ``cfg_clk`` edges.
      - Bench run ``reset_sweep`` (``make bench-reset_sweep``). Its 2,400 ps
        points assert ``rst_n`` 100 ps before an edge at which a header is
@@ -348,6 +350,6 @@ Open points
   less than the 12,000 that the overflow of the unloaded inverse takes.
 - R6. The bench judges the canceller by the whole error power, not by the
   residual tone.
-- R9. The insertion delays in the integration notes are those of the first
-  tree, and must be replaced by the figures of the release run.
+- R9. The insertion delays in the integration notes are those of top-r15,
+  and must be replaced by the figures of the release run.
 - S4. Saturation of the DFE tap is checked in the model only.

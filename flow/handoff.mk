@@ -65,3 +65,26 @@ $(HANDOFF_TILE)/rxeq_tile.gds: $(BUILD)/tile/6_final.gds
 $(addprefix $(HANDOFF_TILE)/rxeq_tile.,v spef): $(HANDOFF_TILE)/rxeq_tile.%: $(BUILD)/tile/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/tile/6_final.$* $@
+
+# INTEGRATION FIGURES
+# Clock insertion at the port registers, the pin table and the edge
+# clearances of the final top, which the integration notes quote. One
+# session a corner, each with that corner's parasitics alone. The slow one
+# also writes the pin table.
+INTEGRATION := $(HANDOFF)/integration
+
+.PHONY: integration-figures
+integration-figures: $(addprefix $(INTEGRATION)/,clock_ss.txt clock_ff.txt pins.txt)
+
+define integration_session
+	@mkdir -p $(INTEGRATION)/logs
+	set -o pipefail; INTEGRATION_CORNER=$(1) INTEGRATION_DB=$(BUILD)/top/6_final.odb INTEGRATION_DIR=$(INTEGRATION) \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/integration_figures.tcl \
+	2>&1 | tee $(INTEGRATION)/logs/figures_$(1).log
+endef
+
+$(INTEGRATION)/clock_ss.txt $(INTEGRATION)/pins.txt &: $(BUILD)/top/6_final.odb flow/top/integration_figures.tcl
+	$(call integration_session,ss)
+
+$(INTEGRATION)/clock_ff.txt: $(BUILD)/top/6_final.odb flow/top/integration_figures.tcl
+	$(call integration_session,ff)

@@ -1,0 +1,251 @@
+set database [expr {[info exists ::env(INTEGRATION_DB)] ? $::env(INTEGRATION_DB) : "build/top/6_final.odb"}]
+set out_dir $::env(INTEGRATION_DIR)
+file mkdir $out_dir
+
+# libs.tcl leaves its own loop variable in the global corner, so the
+# session's corner goes by another name.
+set session_corner $::env(INTEGRATION_CORNER)
+if {$session_corner ni {ss ff}} { error "INTEGRATION_CORNER is '$session_corner', not ss or ff" }
+
+# DATABASE AND TIMING
+# timing.tcl loads the libraries of both corners, but the SPEF is read for
+# this session's corner alone and only that corner is reported. make runs
+# one session a corner, as sign-off does.
+read_db $database
+source $::env(ROOT)/flow/top/timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/rxeq_top.func.sdc
+set spef [file rootname $database].spef
+if {![file exists $spef]} { error "no $spef beside $database" }
+read_spef -corner $session_corner $spef
+set block [ord::get_db_block]
+
+# CLOCK ARRIVALS
+# Mean of early and late arrival at every clock sink, in ps, as sign-off
+# counts it. A register that clocks data but has an arrival of neither clock
+# stops the script.
+set latencies [::clock_arrival::latencies]
+set arrivals {}
+foreach clock {clk cfg_clk} {
+  if {![dict exists $latencies $clock]} { error "no arrival of $clock at any register" }
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [sta::get_full_name $pin]
+    if {![dict exists $corners $session_corner]} { error "no $session_corner arrival of $clock at $name" }
+    dict set arrivals $clock $name [expr {1e12 * [dict get $corners $session_corner]}]
+  }
+}
+
+set missing {}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [sta::get_full_name $pin]
+  if {[dict exists $arrivals clk $name] || [dict exists $arrivals cfg_clk $name]} continue
+  if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} continue
+  lappend missing $name
+}
+if {[llength $missing]} {
+  error "[llength $missing] register clock pins have no arrival, first [lrange $missing 0 4]"
+}
+
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend tile_pins "[$inst getName]/clk" }
+}
+if {[llength $tile_pins] != 12} { error "[llength $tile_pins] tile instances, not 12" }
+
+# PORT REGISTERS
+# Registers that capture from the given input ports or launch to the given
+# output ports, by clock pin. Every startpoint of an output is taken, since
+# cfg_in_ready is decoded from several registers.
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} { return "" }
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  if {![llength $clock_pin]} { return "" }
+  return [get_full_name $clock_pin]
+}
+
+proc port_registers {inputs outputs} {
+  set names {}
+  if {[llength $inputs]} {
+    set ports [get_ports -quiet $inputs]
+    if {![llength $ports]} { error "no port matches $inputs" }
+    foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [register_clock_pin [get_property $path endpoint]]
+      if {$name ne ""} { lappend names $name }
+    }
+  }
+  if {[llength $outputs]} {
+    set ports [get_ports -quiet $outputs]
+    if {![llength $ports]} { error "no port matches $outputs" }
+    foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      set name [register_clock_pin [get_property $path startpoint]]
+      if {$name ne ""} { lappend names $name }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# GROUPS
+set spine_pins {}
+foreach name [dict keys [dict get $arrivals clk]] {
+  if {$name ni $tile_pins} { lappend spine_pins $name }
+}
+set groups [list \
+  clk adc_registers [port_registers adc_sample* {}] \
+  clk dec_registers [port_registers {} dec_*] \
+  clk spine_registers $spine_pins \
+  clk tile_clk_pins $tile_pins \
+  cfg_clk cfg_port_registers [port_registers {cfg_in_data* cfg_in_valid cfg_out_ready} {cfg_in_ready cfg_out_data* cfg_out_valid}] \
+  cfg_clk cfg_registers [dict keys [dict get $arrivals cfg_clk]]]
+
+# CLOCK REPORT
+# Every group is measured before the file is opened, so a failed session
+# leaves no report that make would take as current.
+set lines {}
+foreach {clock group pins} $groups {
+  if {![llength $pins]} { error "$clock group $group is empty" }
+  set values {}
+  foreach name $pins {
+    if {![dict exists $arrivals $clock $name]} { error "$clock group $group: no $session_corner arrival at $name" }
+    lappend values [dict get $arrivals $clock $name]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend lines [format "%-8s %-19s %6d %9.1f %9.1f %9.1f %9.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+set file [file join $out_dir clock_$session_corner.txt]
+set out [open $file w]
+puts $out "# Generated by flow/top/integration_figures.tcl from $database at $session_corner"
+puts $out "# [file tail $spef] read for $session_corner alone, constraints/rxeq_top.func.sdc, mean of early and late arrival"
+puts $out [format "%-8s %-19s %6s %9s %9s %9s %9s" clock group pins "min ps" "mean ps" "max ps" "spread ps"]
+puts $out [join $lines \n]
+close $out
+puts [read [open $file]]
+
+# PIN TABLE
+# Signal pins by edge and bus, from the database that the abstract is
+# written from. The slow session writes it.
+if {$session_corner eq "ss"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    regsub {\[[0-9]+\]$} $name "" bus
+    set boxes {}
+    foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+    if {[llength $boxes] != 1} { error "port $name has [llength $boxes] shapes" }
+    set box [lindex $boxes 0]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+    } else {
+      error "port $name lies on no edge of the die"
+    }
+    if {$edge in {west east}} {
+      set position [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    } else {
+      set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    dict lappend rows [list $edge $bus] [list [[$box getTechLayer] getName] $position]
+  }
+  if {![dict size $rows]} { error "no signal port in $database" }
+
+  set file [file join $out_dir pins.txt]
+  set out [open $file w]
+  puts $out "# Generated by flow/top/integration_figures.tcl from $database at $session_corner"
+  puts $out [format "# die %.3f x %.3f um; position is y on the west and east edges, x on the north and south edges, at the pin centre" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  puts $out [format "%-6s %-16s %-7s %5s %10s %10s" edge port layers pins "from um" "to um"]
+  set table {}
+  dict for {key pins} $rows {
+    lassign $key edge bus
+    set layers [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
+    set positions [lmap pin $pins { lindex $pin 1 }]
+    lappend table [list [lsearch {west north east south} $edge] [tcl::mathfunc::min {*}$positions] \
+      $edge $bus [join $layers ,] [llength $pins] [tcl::mathfunc::max {*}$positions]]
+  }
+  foreach row [lsort -integer -index 0 [lsort -real -index 1 $table]] {
+    lassign $row order low edge bus layers count high
+    puts $out [format "%-6s %-16s %-7s %5d %10.3f %10.3f" $edge $bus $layers $count $low $high]
+  }
+
+  # EDGE CLEARANCE
+  # The nearest cell, tile and wire of each kind to each die edge, which a
+  # neighbour that abuts must keep its own shapes clear of. The abstract
+  # blocks every layer over the whole outline and shows none of this.
+  proc note_clearance {kind box} {
+    upvar #0 clearance clearance die die
+    set distances [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] \
+      [expr {[$die yMax] - [$box yMax]}] [expr {[$box yMin] - [$die yMin]}]]
+    foreach edge {west east north south} distance $distances {
+      if {![dict exists $clearance $kind $edge] || $distance < [dict get $clearance $kind $edge]} {
+        dict set clearance $kind $edge $distance
+      }
+    }
+  }
+
+  set clearance {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind tiles
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      set kind "taps and fill"
+    } else {
+      set kind cells
+    }
+    note_clearance $kind [$inst getBBox]
+  }
+
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} { note_clearance "power [[$box getTechLayer] getName]" $box }
+        }
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} { note_clearance "signal [[$shape getTechLayer] getName]" $shape }
+      }
+    }
+  }
+
+  set kinds {cells "taps and fill" tiles}
+  foreach prefix {signal power} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING"} { lappend kinds "$prefix [$layer getName]" }
+    }
+  }
+  puts $out ""
+  puts $out "# Clearance from each die edge to the nearest shape of each kind inside the outline, um"
+  puts $out [format "%-16s %8s %8s %8s %8s" kind west east north south]
+  foreach kind $kinds {
+    if {![dict exists $clearance $kind]} continue
+    puts -nonewline $out [format "%-16s" $kind]
+    foreach edge {west east north south} {
+      puts -nonewline $out [format " %8.3f" [expr {[dict get $clearance $kind $edge] / double($dbu)}]]
+    }
+    puts $out ""
+  }
+  close $out
+  puts [read [open $file]]
+}
