@@ -88,3 +88,14 @@ $(INTEGRATION)/clock_ss.txt $(INTEGRATION)/pins.txt &: $(BUILD)/top/6_final.odb 
 
 $(INTEGRATION)/clock_ff.txt: $(BUILD)/top/6_final.odb flow/top/integration_figures.tcl
 	$(call integration_session,ff)
+
+# RELEASE VIEWS
+# The tile's abstract and its SS and FF Liberty are committed in views/, as
+# integration reads them first. The tile's sign-off holds them to the views
+# just built ([[rebuilt]] in signoff/rxeq_tile.toml).
+RELEASE_VIEWS := rxeq_tile.lef rxeq_tile_ss.lib rxeq_tile_ff.lib
+
+.PHONY: release-views
+release-views: $(addprefix $(HANDOFF_TILE)/,$(RELEASE_VIEWS))
+	@mkdir -p views
+	cp $^ views/

@@ -36,3 +36,16 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Committed for integration by make release-views.
+[[rebuilt]]
+committed = "views/rxeq_tile.lef"
+built = "build/tile/views/rxeq_tile.lef"
+
+[[rebuilt]]
+committed = "views/rxeq_tile_ss.lib"
+built = "build/tile/views/rxeq_tile_ss.lib"
+
+[[rebuilt]]
+committed = "views/rxeq_tile_ff.lib"
+built = "build/tile/views/rxeq_tile_ff.lib"
