@@ -50,6 +50,10 @@ formal proofs.
      - ``make scan-tile``, ``make scan-top-placed``, ``make scan-top``
      - Yosys, Verilator
      - no
+   * - Clock buffers without a sink
+     - every tree and final stage; ``make check-clock-sinks`` plants one
+     - OpenROAD
+     - yes, the planted case
    * - Reference model checks
      - ``make model-check``
      - Python
@@ -660,13 +664,16 @@ Both resets are released after 20 ``clk`` cycles. The run then checks:
 - after writes of ``CONTROL``, ``THRESHOLD_LOW`` and one FFE tap, and a
   16-cycle ``rst_n`` alone, the three outputs are known again
 - every static register and ``ID`` read their reset values exactly, and
-  FFE tap 1, the DFE tap and both weights read a known value (they adapt
-  from the end of the reset)
+  all 20 FFE taps, the DFE tap, both weights, ``NCO_FREQ``,
+  ``NCO_OFFSET``, ``NOTCH_COEF``, ``ERROR_POWER`` and ``STATUS`` read a
+  known value (the integrators adapt from the end of the reset)
 - the three outputs stay known for 20 more cycles
 
 It prints ``XCHECK PASS`` or ``XCHECK FAIL`` with the cause, and has a
-watchdog of 20 us. On commit 4cdc1af it passed in 3 s. It covers only the
-reset sequence above, not the bench's traffic.
+watchdog of 20 us. On commit 70cc710 it passed in 2.4 s. On a copy of the
+RTL whose ``nco_offset`` had no reset it failed 25 reads (0x144 and
+everything that the offset reaches). It covers only the reset sequence
+above, not the bench's traffic.
 
 ``make xcheck-netlist`` runs the same bench on the top's final netlist with
 the routed tile's netlist inside, on cell models that Yosys writes from the
@@ -674,6 +681,20 @@ kit's Liberty, and is part of ``make signoff``. It passed on the placed
 top-r14 with the routed tile-r22 and failed on a copy with ``dec_valid``
 cut from its driver, and passed on the final netlist of top-r15
 (runs/xcheck-netlist.txt).
+
+Clock buffers without a sink
+----------------------------
+
+Every stage that builds or finishes a clock tree (the tree and its repair
+at the top, the tree of the tile, and the final stage of both levels)
+stops when a buffer or inverter on a clock net drives no pin and no port
+(``scripts/clock_sinks.tcl``). The tree builder's dummy loads in the tile
+(13 inverters named ``clkload*``, output left open) are loads by design
+and are counted apart. ``make check-clock-sinks`` plants a sinkless
+``BUFx4`` on the tile's ``clk`` net and fails unless the check refuses it,
+and it runs in CI. The check found ``clkbuf_leaf_28_clk_regs`` on the final
+database of top-r15, and a copy of the check that listed nothing made the
+self-test fail.
 
 Register stages
 ---------------
