@@ -59,7 +59,12 @@ $(TOP_BUILD)/1_synth.v: $(call top_stamp,1_synth,$(wildcard rtl/*.v) constraints
 	sed -E 's/^(\s*(input|output|inout|wire))\s+signed\s/\1 /' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
 
 # FLOORPLAN TO PLACEMENT
+# The tile's views are built in the same run, after make has read this file,
+# so the floorplan's stamp is written again once they exist, ahead of the
+# stage. Without that the stamp of a clean run leaves them out, and the next
+# make ran the top again from its floorplan.
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call top_stamp,1_floorplan,flow/top/floorplan.tcl flow/top/libs.tcl $(wildcard $(TOP_VIEWS))) | $(TOP_VIEWS)
+	@: $(call top_stamp,1_floorplan,flow/top/floorplan.tcl flow/top/libs.tcl $(TOP_VIEWS))
 	$(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/1_floorplan.log
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(call top_stamp,2_scan,flow/top/scan_swap.tcl)
 	$(TOP_OPENROAD) flow/top/scan_swap.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_scan.log
