@@ -816,20 +816,23 @@ The top meets timing by small margins, and these are the places to find
 more, first item first:
 
 - Clock skew of the spine registers. ``clk`` reaches them over 112 ps at
-  SS (350.3 to 462.7 ps, top-r15), and that skew sets most of the setup
-  paths that the ECO and the Vt swaps met. The latest leaves sit beside the
+  SS in top-r15 (350.3 to 462.7 ps) and over 132 ps in the release run
+  top-r16 (370.0 to 502.2 ps), and that skew sets most of the setup paths
+  that the ECO and the Vt swaps met. The latest leaves sit beside the
   root, behind a level-4 buffer 55 um away whose net spends 45 ps in wire.
   Leaf buffers with 10 to 13 registers take 50 to 58 ps where the split
   leaves with 2 or 3 take 30 ps, and gated branches arrive 30 to 60 ps
-  early (runs/top-r15.rst, Clock tree reading). A tree built by
+  early (runs/top-r15.rst, Clock tree reading). In top-r16 the same tree
+  routed with 28 ps more insertion, all of it in the trunk's wire
+  (runs/top-r16.rst). A tree built by
   ``clock_tree_synthesis -clk_nets`` on our own trunk, with the leaf size
   held to about 8 registers, should remove most of it. It needs a run from
   the tree.
 - The ECO's repair estimates changed nets from placement, about 20% under
   the extraction, so each round gains less than it foresees.
-- Hold at FF is thin at both readings (+4.0 ps in sign-off on the tiles'
-  views and +3.6 ps in flat timing, top-r15), and the ECO repairs hold to
-  its margin and no further.
+- Hold at FF is thin at both readings (+4.7 ps in sign-off on the tiles'
+  views and +2.9 ps in flat timing, top-r16), and the ECO repairs hold to
+  its margin of 4 ps and no further.
 
 Checks
 ~~~~~~

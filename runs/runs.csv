@@ -51,3 +51,12 @@ top-r15,top,detail_route,444c22f,-40.6,-1272.8,0.3,,0,,
 top-r15,top,eco_round1,6fd149e,-20.3,-204.1,4.6,,0,,
 top-r15,top,eco_round2,6fd149e,-12.9,-84.0,4.6,,0,,
 top-r15,top,final,d5a84ba,7.6,0.0,4.0,,0,61321,7295.4
+tile-r23,tile,signoff,a26395f,156.2,0.0,7.6,0,0,16591,2219.7
+top-r16,top,place,a26395f,5.0,0.0,5.0,,,59179,6973.0
+top-r16,top,cts,a26395f,5.2,0.0,12.0,,,,
+top-r16,top,global_route,a26395f,3.1,0.0,8.0,0,,,
+top-r16,top,detail_route,a26395f,-40.5,-917.5,0.6,,0,,
+top-r16,top,eco_round1,a26395f,-17.0,-124.1,4.8,,0,,
+top-r16,top,eco_round2,a26395f,-1.3,-1.3,4.7,,0,,
+top-r16,top,final,a26395f,9.3,0.0,4.7,,0,61542,7319.1
+top-r16,top,signoff,a26395f,9.3,0.0,4.7,0,0,61542,7319.1
