@@ -223,21 +223,20 @@ four-state run on the RTL passed on commit fca929f.
        short and equal at both ends.
      - Sign-off check ``clocks``, which holds the port registers near the
        mean ``clk`` arrival, in the sign-off run of the release
-       (runs/top-signoff.txt). On top-r15 it found all 149 ``clk`` port
-       registers within 30 ps of the mean (410 ps at SS, 264 ps at FF),
-       against a bar of 55.6 ps.
+       (runs/top-signoff.txt). On the release run top-r16 every ``clk``
+       port register lies within 31.7 ps of the mean (438.9 ps at SS,
+       287.4 ps at FF), against a bar of 55.6 ps.
 
        The final stage of the top reports the mean arrival at the ADC and
        decision registers at SS and FF (``flow/top/clock_arrivals.tcl``),
        and ``make flat-timing``, part of ``make signoff``, reports it on the
-       flat netlists. On the routed top-r15 it reads 422.3 ps (SS) and
-       279.5 ps (FF) at the ADC registers and 401.5 ps and 263.8 ps at the
-       decision registers. The first tree (top-r09, placement parasitics)
-       gave 419 ps and 270 ps, and 431 ps and 276 ps.
+       flat netlists. On top-r16 it reads 461.6 ps (SS) and 311.5 ps (FF)
+       at the ADC registers and 417.5 ps and 276.9 ps at the decision
+       registers.
 
-       The integration notes give the routed top-r15's figures, written by
+       The integration notes give these figures of top-r16, written by
        ``make integration-figures`` (``flow/top/integration_figures.tcl``,
-       one session a corner). They must take those of the release run.
+       one session a corner).
      - runs/top-signoff.txt, runs/top-r16.rst,
        ``build/top/reports/6_final_arrivals.txt``, runs/flat-timing.txt,
        runs/top-r09.rst
@@ -350,6 +349,4 @@ Open points
   less than the 12,000 that the overflow of the unloaded inverse takes.
 - R6. The bench judges the canceller by the whole error power, not by the
   residual tone.
-- R9. The insertion delays in the integration notes are those of top-r15,
-  and must be replaced by the figures of the release run.
 - S4. Saturation of the DFE tap is checked in the model only.

@@ -6,10 +6,35 @@ macro, the decision receiver and the link-layer controller. The ports and
 registers are specified in ``doc/interface.rst``, and the outline, grid and
 trees in ``doc/floorplan.rst``.
 
-The figures below come from the routed top of run top-r15, and each one
-names that run. Those of the clean release run (top-r16) will replace them.
-The top is routed to GDS, and its sign-off ends SIGNOFF OPEN on the size
-check alone (top-r15, runs/top-signoff.txt), so it is not signed off.
+The figures below come from the routed top of run top-r16 with the tile of
+run tile-r23, and each one names its run. top-r16 is the release run, one
+clean ``make -j 2 signoff`` at commit a26395f with ``THREADS`` = 7
+(runs/top-r16.rst). The sign-off inside that run ended SIGNOFF PASS at both
+levels, with 30 checks passed at the top. The release sign-off of the same
+databases (``signoff run --release`` at commit 63502ce) passed with 31
+checks at the top, lock included, and gave the same figures
+(runs/top-signoff.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r16
+   * - Setup at SS, functional
+     - +9.3 ps
+   * - Hold at FF (at SS)
+     - +4.7 ps (+21.8 ps)
+   * - Setup at SS, shift
+     - +6,534 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 29.2 ps
+   * - Port skew of ``clk`` (limit 55.6 ps, 5% of the period)
+     - 31.7 ps at FF
+   * - Placed cells, SLVT cells among them
+     - 61,542, 1,397
+
+Hold is thin, and flat timing of top-r16 reads +2.9 ps at FF (What was not
+checked).
 
 Placement and neighbours
 ------------------------
@@ -43,12 +68,12 @@ The port budgets (ADC input 390 ps, decision output 500 ps, configuration
 1.25 ns in and out) are timed from the mean clock arrival at the top's own
 registers. The SDC takes the register nearest that mean as the reference of
 every port delay, and sign-off holds each port register within 55.6 ps of
-the mean (29.9 ps at SS in top-r15). The chip's tree must therefore clock
-the ADC's launching registers and the decision receiver at the mean
-insertion delay of all the top's ``clk`` registers (first row of the table)
-after it clocks our ``clk`` pin, and the controller at the mean ``cfg_clk``
-insertion delay, at both corners. Where it clocks them earlier or later,
-the budgets shift by the difference.
+the mean (31.6 ps at SS and 31.7 ps at FF in top-r16). The chip's tree
+must therefore clock the ADC's launching registers and the decision
+receiver at the mean insertion delay of all the top's ``clk`` registers
+(first row of the table) after it clocks our ``clk`` pin, and the
+controller at the mean ``cfg_clk`` insertion delay, at both corners. Where
+it clocks them earlier or later, the budgets shift by the difference.
 
 The table gives the mean of early and late arrival, as sign-off counts it,
 with 5% OCV, on the extracted top. The ADC and decision rows show where the
@@ -59,68 +84,75 @@ port registers themselves sit about the mean.
 
    * - Clock pins
      - Pins
-     - SS mean, top-r15 (ps)
+     - SS mean, top-r16 (ps)
      - SS min to max (spread)
-     - FF mean, top-r15 (ps)
+     - FF mean, top-r16 (ps)
      - FF min to max (spread)
    * - ``clk``, all registers of the top
      - 3,412
-     - 410.4
-     - 350.3 to 462.7 (112.5)
-     - 263.9
-     - 217.4 to 308.3 (90.9)
+     - 438.9
+     - 370.0 to 502.2 (132.2)
+     - 287.4
+     - 232.2 to 341.1 (109.0)
    * - ``clk``, ADC input registers
      - 96
-     - 422.3
-     - 412.9 to 429.2 (16.3)
-     - 279.5
-     - 271.9 to 285.5 (13.5)
+     - 461.6
+     - 448.1 to 470.5 (22.5)
+     - 311.5
+     - 300.4 to 319.2 (18.8)
    * - ``clk``, decision output registers
      - 41
-     - 401.5
-     - 395.4 to 418.2 (22.8)
-     - 263.8
-     - 258.8 to 277.9 (19.1)
+     - 417.5
+     - 412.0 to 431.1 (19.1)
+     - 276.9
+     - 272.3 to 288.6 (16.3)
    * - ``clk``, the tiles' ``clk`` pins
      - 12
-     - 297.3
-     - 286.2 to 311.4 (25.2)
-     - 193.7
-     - 182.7 to 205.3 (22.6)
+     - 321.4
+     - 303.3 to 342.1 (38.8)
+     - 213.6
+     - 196.5 to 233.8 (37.3)
    * - ``cfg_clk``, configuration port registers
      - 95
-     - 125.9
-     - 124.6 to 127.1 (2.5)
-     - 68.5
-     - 67.5 to 69.4 (1.9)
+     - 128.9
+     - 126.6 to 131.0 (4.4)
+     - 70.8
+     - 68.5 to 73.1 (4.6)
 
-All 130 ``cfg_clk`` registers have a mean of 126.0 ps at SS and 68.5 ps at
-FF in top-r15, so for ``cfg_clk`` the reference and the port registers
-agree. The spread of the spine's ``clk`` registers is timed inside the
-block and does not reach the ports. The tiles' pins sit earlier than the
-spine's registers because each tile adds its own tree.
+All 130 ``cfg_clk`` registers have a mean of 128.6 ps at SS and 70.5 ps at
+FF in top-r16, so for ``cfg_clk`` the reference and the port registers
+agree within 0.3 ps. The spread of the spine's ``clk`` registers is timed
+inside the block and does not reach the ports. The tiles' pins sit
+earlier than the spine's registers because each tile adds its own tree.
+
+The mean ``clk`` insertion of top-r16 is 28 ps later at SS than that of
+top-r15, and the spread of the spine 20 ps wider. The two runs' trees
+agreed within 1.8 ps before routing, and the routed trunk's wires came out
+slower (runs/top-r16.rst, Where the rebuild departs from top-r15). A new
+route of the top can therefore move these figures, so the chip's tree must
+be set from the figures of the run that is delivered.
 
 ``make integration-figures`` writes these figures to
 ``build/handoff/integration`` (``clock_ss.txt``, ``clock_ff.txt``) from
 ``flow/top/integration_figures.tcl``, one OpenROAD session for each corner
 with that corner's SPEF alone. It fails on an empty group or a clock pin
-without an arrival. On top-r15 the two sessions took 133 s on one thread
-(``make -o build/top/6_final.odb integration-figures THREADS=1``, with
-``-o`` because the flow has moved on since that run). The groups agree to
-0.1 ps with the final stage's own report
-(``build/top/reports/6_final_arrivals.txt``, which keeps the port registers
-apart from the rest of the spine), and the means of all registers with
-sign-off's mean arrivals of 410.4 and 263.9 ps (``clk``) and 126.0 and
-68.5 ps (``cfg_clk``).
+without an arrival. On top-r16 the two sessions ran on one thread each
+(``THREADS=1``) and took about 166 s together, by the times of their log
+and output files. The groups agree to 0.1 ps with the final stage's own
+report (``build/top/reports/6_final_arrivals.txt``, which keeps the port
+registers apart from the rest of the spine), and the means of all
+registers with sign-off's mean arrivals of 438.9 and 287.4 ps (``clk``)
+and 128.6 and 70.5 ps (``cfg_clk``).
 
 Pins
 ----
 
 The pin table comes from the final database, from which the abstract is
-written. On top-r15 we compared all 236 signal pins of the two once, and
-they matched. Positions are pin centres, as y from the south edge on the
-west and east edges and as x from the west edge on the north edge
-(``build/handoff/integration/pins.txt``).
+written. On top-r16 we compared all 236 signal pins of the final DEF
+(``build/top/6_final.def``) with the abstract in ``build/handoff`` by layer
+and centre, and they matched. Positions are pin centres, as y from the
+south edge on the west and east edges and as x from the west edge on the
+north edge (``build/handoff/integration/pins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +161,7 @@ west and east edges and as x from the west edge on the north edge
      - Ports
      - Layer
      - Pins
-     - Position, top-r15 (um)
+     - Position, top-r16 (um)
    * - West
      - ``adc_sample``
      - M4
@@ -177,7 +209,7 @@ west and east edges and as x from the west edge on the north edge
      - y 83.964 to 85.884
 
 The pin placer chose each position from its register's place, so bus bits
-do not stand in order along an edge. In top-r15 ``adc_sample[0]`` is the
+do not stand in order along an edge. In top-r16 ``adc_sample[0]`` is the
 southernmost, followed by bits 39, 31 and 93. The abstract is the only
 source of the order. The 96 ADC pins and ``rst_n`` occupy 4.6 um of the
 40 um that the west edge offers, one M4 track apart. An ADC that abuts
@@ -190,7 +222,7 @@ Keep-outs
 The block keeps no margin of its own inside the west, east and north edges.
 Tiles, rows with their taps, the rails and the M6 and M8 straps reach the
 west and east edges, and the north pins' wires reach the north edge. The
-table gives the nearest shape of each kind to each edge in top-r15.
+table gives the nearest shape of each kind to each edge in top-r16.
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +241,10 @@ table gives the nearest shape of each kind to each edge in top-r15.
      - 0.108
      - 0.486
      - 18.090
-     - 53.190
+     - 61.830
    * - Signal wires, M2 to M7
      - 0.033
-     - 0.054
+     - 0.072
      - 0.035
      - 39.872
    * - Power, M1, M2, M6 and M8
@@ -241,10 +273,10 @@ drawn to it. The per-layer figures are in ``pins.txt``.
 Power
 -----
 
-Sign-off's power check of top-r15 reads 87.0 mW at TT on the activity of
+Sign-off's power check of top-r16 reads 87.1 mW at TT on the activity of
 the bench's workload run, with ``clk`` at 1.111 ns and ``cfg_clk`` at
 2.5 ns. The twelve tiles take 66.4 mW of it, each counted with the 5.54 mW
-of its own sign-off (tile-r22), and the top's own cells 20.6 mW. At 0.70 V,
+of its own sign-off (tile-r23), and the top's own cells 20.7 mW. At 0.70 V,
 the supply to which sign-off refers its drop (10.8 mV is 1.54%), the block
 draws about 124 mA, 7.9 mA of it in each tile.
 
@@ -274,12 +306,12 @@ each level, wherever they lie.
      - 2%
      - 1.49% (10.4 mV)
      - 1.54% (10.8 mV)
-     - top-r15 sign-off
+     - top-r16 sign-off
    * - Tile, from its M5 straps to its cells
      - 1%
      - 0.08% (0.56 mV)
      - 0.08% (0.58 mV)
-     - tile-r22 sign-off
+     - tile-r23 sign-off
    * - Both
      - 3%
      - 1.57%
@@ -355,7 +387,7 @@ high.
    * - Chain
      - Clock
      - Order from ``scan_in``
-     - Flops, top-r15
+     - Flops, top-r16
    * - 2c, c = 0 to 5
      - ``clk``
      - chain 0 of ``u_tile_c``, chain 0 of ``u_tile_(c+6)``, the top's
@@ -371,11 +403,11 @@ high.
      - every ``cfg_clk`` flop of the top
      - 124
 
-Inside each tile, chain 0 holds 688 flops and chain 1 holds 687 (tile-r20,
-runs/scan-tile.txt). The slices cut the top's ``clk`` flops into twelve of
-equal count from west to east. All 13 chains were flushed on the final
-netlist of top-r15 with the routed tile of tile-r22 inside
-(runs/scan-top.txt).
+Inside each tile, chain 0 holds 688 flops and chain 1 holds 687
+(tile-r23, from the tile's scan flush inside ``make signoff``). The slices
+cut the top's ``clk`` flops into twelve of equal count from west to east,
+284 in each (top-r16). All 13 chains were flushed on the final netlist of
+top-r16 with the routed tile of tile-r23 inside (runs/scan-top.txt).
 
 Modes
 -----
@@ -443,15 +475,15 @@ so the chip's timing adds its own drivers once.
 What was not checked
 --------------------
 
-- The equivalence checks in the sign-off of top-r15 and tile-r22 compared
+- The equivalence checks in the sign-off of top-r16 and tile-r23 compared
   with ``scan_en`` low only, and left out the scan outputs (13 at the top,
   2 in the tile). Shifting rests on the scan flush, a two-state simulation
   without delays.
-- In top-r15, 109 of the 16,192 compare points of the RTL check rest on
+- In top-r16, 109 of the 16,192 compare points of the RTL check rest on
   20,000 random cycles instead of a proof (``u_lms.esq14[10]`` and others).
-- DRC ran on 140 of the top's 697 windows (top-r15) and on 36 of the tile's
-  49 windows (tile-r22). Markers in rules that stock blocks break too were
-  not judged (112,869 in 16 rules at the top, 17,365 in 8 in the tile).
+- DRC ran on 140 of the top's 697 windows (top-r16) and on 36 of the tile's
+  49 windows (tile-r23). Markers in rules that stock blocks break too were
+  not judged (112,320 in 16 rules at the top, 17,365 in 8 in the tile).
 - ASAP7 has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and at the top the tiles were traced to their pins
   only. The kit has no antenna rules.
@@ -459,11 +491,11 @@ What was not checked
   clearances given above.
 - One set of RC rules serves the slow and the fast corner.
 - Sign-off timed the top with the tile's Liberty views. Flat timing with the
-  tiles' netlists and SPEF is the project's own check (top-r15: +7.6 ps
-  setup at SS, +3.6 ps hold at FF, runs/flat-timing.txt).
+  tiles' netlists and SPEF is the project's own check (top-r16: +9.3 ps
+  setup at SS, +2.9 ps hold at FF, runs/flat-timing.txt).
 - ``scan_en`` is a constant in both modes, so its change between shift and
   capture is not timed.
-- The crossing check of top-r15 read the structure only. Gray coding, pulse
+- The crossing check of top-r16 read the structure only. Gray coding, pulse
   widths and the stability of held data are left to the bench, and the
   shift mode was not searched.
 - The IR drop is static. Power comes from an activity without cell delays,

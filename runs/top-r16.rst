@@ -125,7 +125,8 @@ databases).
    * - Clock slew at TT, port skew
      - 29.0 ps, 29.9 ps
      - 29.2 ps, 31.7 ps
-   * - Mean ``clk`` arrival at SS, spread of the spine
+   * - Mean ``clk`` arrival at SS (spine registers less the port
+       registers), spread of the spine
      - 410.2 ps, 112.4 ps
      - 438.5 ps, 132.2 ps
    * - Static IR drop, power
@@ -178,7 +179,7 @@ Checks on the same databases
 ----------------------------
 
 - ``scan-tile``: 2 chains flushed. ``scan-top``: 13 chains flushed, each
-  ``clk`` chain through 284 top flops and one column's two tiles.
+  ``clk`` chain through one column's two tiles and then 284 top flops.
 - ``flat-timing``: every session passes (setup +9.3 ps at SS, hold
   +2.9 ps at FF, shift +6,500.6 ps setup at SS).
 - ``check-final``: 52 floorplan and scan items and the register-stage
