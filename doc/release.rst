@@ -1,0 +1,139 @@
+Release 1.0
+===========
+
+Release 1.0 hands ``rxeq_top`` to chip integration: one receive port's DSP
+(12-phase FFE, narrowband-interference canceller and speculative DFE) as a
+hardened block of twelve ``rxeq_tile`` partitions on ASAP7 at 900 MHz.
+
+Its figures come from one ``make -j 2 signoff`` in a clean clone with an
+empty ``build/``, at commit a26395f with ``THREADS`` = 7 (runs tile-r23 and
+top-r16, 3 h 13 min). Both levels passed ``signoff run --release`` on those
+databases at commit 63502ce, which differs from a26395f only in documents,
+the committed views, the tile's ``[[rebuilt]]`` entries, the four-state
+bench and make's bookkeeping of the top floorplan's stamp. No stage script
+changed, and ``make -n signoff`` at the release commit lists no stage. The
+tile's release run passed 29 checks, the committed views and the lock
+among them, and the top's passed 31 (runs/tile-signoff.txt,
+runs/top-signoff.txt).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where
+     - Made by
+   * - Tile abstract, Liberty at SS and FF
+     - ``views/`` (committed, held to the rebuilt views by sign-off)
+     - ``make release-views``
+   * - Top and tile GDS (the top's with the tile's layout in it)
+     - ``build/handoff/rxeq_top.gds``, ``build/handoff/tile/rxeq_tile.gds``
+     - ``make handoff``
+   * - Top abstract, Liberty at SS, FF and TT
+     - ``build/handoff/rxeq_top.lef``, ``build/handoff/rxeq_top_*.lib``
+     - ``make handoff``
+   * - Tile Liberty at TT
+     - ``build/handoff/tile/rxeq_tile_tt.lib``
+     - ``make handoff``
+   * - Netlists and SPEF of both levels
+     - ``build/handoff/rxeq_top.v``, ``.spef``; ``build/handoff/tile/``
+     - ``make handoff``
+   * - SDC (functional mode; shift and capture in ``constraints/``)
+     - ``build/handoff/rxeq_top.sdc``, ``constraints/``
+     - ``make handoff``
+   * - Clock insertion and pin table
+     - ``build/handoff/integration/``
+     - ``make integration-figures``
+
+The integration notes (doc/integration.rst) give the clock insertion that
+the chip's tree must meet, the pins, keep-outs, power, resets, scan and
+modes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile (tile-r23)
+     - Top (top-r16)
+   * - Sign-off, ``--release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at SS, functional
+     - +156.2 ps
+     - +9.3 ps
+   * - Hold at FF
+     - +7.6 ps
+     - +4.7 ps
+   * - Setup and hold in shift mode
+     - +3,713 ps, +7.6 ps
+     - +6,534 ps, +4.7 ps
+   * - Flat timing, setup at SS and hold at FF
+     -
+     - +9.3 ps, +2.9 ps
+   * - Global-route overflow
+     - 0
+     - 0 on every layer
+   * - Static IR drop
+     - 0.08%
+     - 1.54%
+   * - Power at the workload
+     - 5.54 mW
+     - 87.1 mW
+   * - Placed cells, SLVT share
+     - 16,591, 0.2%
+     - 61,542, 2.3%
+   * - Utilization
+     - 62.8%
+     - 
+   * - DRC markers judged
+     - 0
+     - 0
+
+What was checked
+----------------
+
+- Every check of ``signoff`` on both levels: the testbench on the RTL and
+  on the synthesized and final netlists, coverage and mutants, equivalence,
+  crossings, setup and hold in both modes at SS and FF with extracted
+  parasitics and 5% OCV, port budgets and skew, slew, capacitance and
+  fanout, placement, routing, the power grid and static IR drop, DRC and
+  LVS, the locked limits and goals, the size plan and the committed views.
+- The project's own scripts on the same databases: scan flush of both
+  levels, flat timing of the top with all twelve tiles in both modes at SS
+  and FF, the floorplan and scan targets, the register-stage proof, the
+  four-state run on the netlists, and the clock-sink check inside the flow.
+- Outside ``make signoff``: the reference model's checks, the three formal
+  proofs (``make formal``) and CI (``.ci/run``, passed in a fresh clone at
+  commit d01afd2 in 12 minutes).
+
+What was not checked
+--------------------
+
+- Equivalence compares with ``scan_en`` low only, and leaves the scan
+  outputs out. The scan chains are covered by the flush instead.
+- LVS traces the GDS's metal and vias to the cells' pins. ASAP7 has no LVS
+  deck, so no device was extracted.
+- The kit has no antenna rules, and the activity for power comes from a
+  run without cell delays, so glitch power is left out.
+- One set of RC rules serves the slow and the fast corner.
+- The four-state run on the netlists ran with the bench of a26395f inside
+  ``make signoff``. The wider bench of the release commit (every FFE tap and
+  the NCO, notch and monitor registers) ran afterwards on the same netlists
+  (runs/xcheck-netlist.txt).
+- No abutment to a real ADC macro, decision receiver or controller was
+  checked. The block keeps no clearance inside its west, east and north
+  edges.
+
+Known limits
+------------
+
+- Hold margins are thin (+4.7 ps in sign-off, +2.9 ps in flat timing).
+- The spine's ``clk`` registers spread over 132 ps at SS, and the routed
+  trunk moved the insertion by 28 ps between top-r15 and top-r16 with
+  almost the same tree. The figures hold for this build at 7 threads.
+- The design review lists its open points (doc/design_review.rst).

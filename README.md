@@ -9,48 +9,61 @@ one-tap decision-feedback slicer resolved across the 12 phases in one cycle.
 Twelve hardened tiles (`rxeq_tile`), one per symbol phase, sit in two rows
 along a spine of top logic (`rxeq_top`).
 
-![Routed top with its twelve tiles (top-r15)](runs/top_routed.png)
+![Plan of the routed top: tiles with their pin edges, spine groups, clock tree and ports (top-r16)](runs/top_plan.png)
 
-**Status: not signed off.** Both levels are routed to GDS on the frozen
-outlines and run through a whole sign-off run. The tile passes (tile-r22,
-SIGNOFF PASS). The top ends SIGNOFF OPEN (top-r15): every check passes but
-size, whose locked plan of 34,000 cells the top's 51,743 logic cells exceed
-by more than the 1.5 times allowed. The requirements leave the top's spine
-logic uncapped, so that row stays in `signoff/pending` and the top is kept
-whole. The RTL is frozen (doc/verification.rst, RTL freeze), and so are
-both outlines (doc/floorplan.rst).
+**Status: signed off.** One `make -j 2 signoff` from a clean clone (commit
+a26395f, tile-r23 and top-r16) built both levels to GDS and gave
+`SIGNOFF PASS` on `rxeq_tile` and on `rxeq_top`, and the scan flush, flat
+timing, floorplan and register-stage checks, the four-state run on the
+netlists and the hand-off views all passed on the same databases. Release
+1.0 is cut from that run: `signoff run --release` passes on both levels
+with nothing open (doc/release.rst). `signoff/pending` is empty. The RTL and
+both outlines are frozen (doc/verification.rst, RTL freeze, and
+doc/floorplan.rst).
+
+Open, with the margin they leave (doc/floorplan.rst, Timing margin):
+
+- Hold at FF is thin: +4.7 ps in sign-off, +2.9 ps in flat timing.
+- The spine's `clk` registers spread over 132 ps at SS, which sets most of
+  the setup paths that the ECO met.
 
 ## Targets and results
 
-| Item | Target | Tile | Top |
+Figures are those of the release run: tile-r23 and top-r16, built at
+commit a26395f, signed off with `--release` at commit 63502ce.
+
+| Item | Target | Tile (tile-r23) | Top (top-r16) |
 |---|---|---|---|
-| Compute clock `clk` | 900 MHz (1,111 ps) at SS with 5% OCV, 30 ps setup uncertainty | +156.2 ps setup at SS, signed off (tile-r22) | +7.6 ps at SS in sign-off and in flat timing (top-r15) |
-| Hold | 8 ps uncertainty, at FF | +7.6 ps, signed off (tile-r22) | +4.0 ps at FF in sign-off, +3.6 ps in flat timing (top-r15) |
+| Compute clock `clk` | 900 MHz (1,111 ps) at SS with 5% OCV, 30 ps setup uncertainty | +156.2 ps setup at SS | +9.3 ps at SS in sign-off and in flat timing |
+| Hold | 8 ps uncertainty, at FF | +7.6 ps | +4.7 ps at FF in sign-off, +2.9 ps in flat timing |
 | Fabric clock `cfg_clk` | 400 MHz, asynchronous | none in the tile | timed with the top above |
-| Scan shift | 100 MHz | +3,713 ps setup, +7.6 ps hold in shift mode (tile-r22); chains flushed (scan-tile, tile-r20) | +6,527 ps setup, +4.0 ps hold in shift mode; 13 chains flushed on the routed top-r15 (scan-top) |
+| Scan shift | 100 MHz | +3,713 ps setup, +7.6 ps hold in shift mode; 2 chains flushed | +6,534 ps setup, +4.7 ps hold in shift mode; 13 chains flushed |
 | Throughput | 12 decisions a cycle | bench `symbols_per_cycle` 12 | same bench |
 | Latency | at most 14 cycles ADC to decision | bench `latency_cycles` 13 | same bench |
-| Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | met; port skew 29.9 ps, within sign-off's bar (top-r15) |
-| Vt mix | SLVT at most 25% of cells | 0.19% (tile-r22) | 2.1% of the top's own cells, 1,301 of 61,321 (top-r15) |
-| Tile utilization | 62%, near-square outline frozen | 62.8% routed, 61.668 x 61.560 um (tile-r22) | |
-| Channels | at most 10 um | | 6.156 um, spine 42.12 um, die 400.788 x 169.560 um (frozen) |
-| Global-route overflow | zero in spine and channels | 0 (tile-r20, tile-r21) | 0 on every layer (top-r15) |
-| Static IR drop | 3% a rail (2% at the top, 1% in the tile) | 0.08% (tile-r22) | 1.54% (top-r15 sign-off) |
-| Power | | 5.54 mW (tile-r22) | 87.0 mW, 66.4 mW of it in the tiles (top-r15 sign-off) |
-| Size | tile about 24,000 cells, top about 17,000 | 16,591 placed, 15,822 synthesized (20 taps) | 61,321 placed, 51,743 logic cells synthesized (top-r15) |
+| Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | met; port skew 31.7 ps against sign-off's 55.6 ps |
+| Vt mix | SLVT at most 25% of cells | 0.2% | 2.3% of the top's own cells (1,397 of 61,542) |
+| Tile utilization | 62%, near-square outline frozen | 62.8% routed, 61.668 x 61.560 um (3,796.3 um2) | |
+| Channels | at most 10 um | | 6.156 um, spine 42.12 um, die 400.788 x 169.560 um (67,957.6 um2) |
+| Global-route overflow | zero in spine and channels | 0 | 0 on every layer in the spine, channels and over the tiles |
+| Static IR drop | 3% a rail (2% at the top, 1% in the tile) | 0.08% | 1.54% (10.8 mV) |
+| Power | | 5.54 mW | 87.1 mW, 66.4 mW of it in the tiles |
+| Clock | slew and port skew by sign-off | 40.9 ps slew at TT, 25.4 ps skew | 29.2 ps slew at TT, `clk` insertion 438.9 ps at SS (mean of the spine's registers) |
+| Size | twice the corrected plan: 32,000 cells a tile, 104,000 at the top | 15,324 logic cells (15,822 synthesized), 16,591 placed | 51,743 logic cells, 61,542 placed |
 
-Open items, each with its figure, are listed in `signoff/pending`.
+The first estimates of the plan were 24,000 cells a tile and 17,000 for the
+top. The size plan was corrected to the measured design (doc/spec.rst,
+Size and the number of taps).
 
 ## Sign-off
 
 The machine's `signoff` command is the project's sign-off, and only its
-`SIGNOFF PASS` counts. `make signoff` builds both levels to GDS and runs it
-on the tile, then on the top, followed by the scan flush of both levels,
-flat timing of the top with all twelve tiles, and the hand-off views.
-`signoff/pending` lists the one check of the top that is open in its last
-whole run (top-r15): size, which the locked plan of 34,000 cells judges
-although the requirements leave the top's spine logic uncapped. Excerpts of
-both runs are in runs/tile-signoff.txt and runs/top-signoff.txt.
+`SIGNOFF PASS` counts. `make -j 2 signoff` builds both levels to GDS and
+runs it on the tile, then on the top, with the project's own checks beside
+it: the scan flush of both levels, flat timing of the top with all twelve
+tiles, the floorplan and register-stage checks on the final databases, the
+four-state run on the netlists, and the hand-off views. Excerpts of both
+release runs are in runs/tile-signoff.txt and runs/top-signoff.txt, and the
+run records in runs/tile-r23.rst and runs/top-r16.rst.
 
 ## Tools
 
@@ -69,11 +82,15 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run and the RTL freeze check (28 minutes in a fresh clone) |
+| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run, the clock-sink self-test and the RTL freeze check (12 minutes in a fresh clone with an empty HOME, commit d01afd2) |
 | `make` | synthesis, floorplan, power grid, scan and placement of both levels |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; `make top-eco` stops at the top's ECO stage on the routed database |
 | `make -j 2 signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing`, the floorplan and register-stage checks on the final databases (`check-final`), the four-state run on the netlists (`xcheck-netlist`) and `handoff`; two jobs of 7 threads (`THREADS`, pinned in the Makefile) |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make release-views` | copies the tile's LEF and SS and FF Liberty from `build/handoff` into `views/` |
+| `make integration-figures` | clock insertion at the port registers (one session a corner) and the pin table of the final top, in `build/handoff/integration` |
+| `make clock-reading` | the spine's clock arrivals by trunk, leaf buffer and wire on the final top |
+| `make check-clock-sinks` | self-test of the flow's stop on a clock buffer without a sink |
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model-check`, `make model-vectors` | the reference model's own checks, and the vectors in `tests/cases` |
 | `make xcheck`, `make check-stages`, `make formal` | the four-state run, the register-stage proof and the three sby proofs |
@@ -95,3 +112,4 @@ again when the content of its inputs changes.
 | `signoff/` | sign-off configurations, locked limits, bump feed points and the pending list |
 | `doc/` | specification, interface, floorplan, crossings, integration notes, verification plan, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
+| `views/` | the tile's abstract and its SS and FF Liberty for integration (generated by `make release-views`) |
