@@ -195,3 +195,16 @@ Weaknesses left open:
 - The clock's insertion moved by 28 ps between two runs whose trees agreed
   within 1.8 ps, so the routed trunk is sensitive to small changes ahead of
   it.
+
+Release and record runs
+-----------------------
+
+At commit 63502ce, with ``build/`` on the rebuild's folder, we ran
+``signoff run --release`` on both levels (top ``-j 6``, tile ``-j 1``) and
+``signoff run --record`` beside them. Both release runs passed: the tile
+with 29 checks, the committed views and the lock among them, and the top
+with 31, with the same figures as the rebuild's own runs
+(runs/tile-signoff.txt, runs/top-signoff.txt). The first ``--record`` run
+of the top was killed by the kernel for memory (one of its Python
+processes held 16.6 GB while the other three runs were going), and it was
+run again alone with ``-j 8``.
