@@ -91,18 +91,18 @@ $(TOP_BUILD)/10_drt.odb: $(TOP_BUILD)/9_grt.odb $(call top_stamp,10_drt,flow/top
 
 # ECO
 # The routed top's own extraction, then a repair on it where setup, hold or
-# a slew or capacitance limit misses, routed again by net; two rounds, the
-# second on the first one's extraction, since the nets that a round routes
+# a slew or capacitance limit misses, routed again from the guides; two
+# rounds, the second on the first one's extraction, since the nets that a round routes
 # anew read only an estimate while it repairs (top-r15: +2.4 ps foreseen,
 # -26.5 ps extracted).
 TOP_EXTRACT = $(TOP_OPENROAD) flow/top/extract.tcl
 $(TOP_BUILD)/10_drt.spef: $(TOP_BUILD)/10_drt.odb $(call top_stamp,10_drt_spef,flow/top/extract.tcl flow/top/libs.tcl)
 	export EXTRACT_STAGE=10_drt; $(TOP_EXTRACT) 2>&1 | tee $(TOP_BUILD)/logs/10_drt_spef.log
-$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_drt.spef $(call top_stamp,11_eco,flow/top/eco.tcl flow/top/ports.tcl flow/top/trunk_rule.tcl flow/top/regions.tcl $(TOP_TIMING))
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_drt.odb $(TOP_BUILD)/10_drt.spef $(call top_stamp,11_eco,flow/top/eco.tcl flow/top/ports.tcl flow/top/trunk_rule.tcl flow/top/route_markers.tcl flow/top/regions.tcl $(TOP_TIMING))
 	export ECO_FROM=10_drt ECO_TO=11_eco; $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/11_eco.log
 $(TOP_BUILD)/11_eco.spef: $(TOP_BUILD)/11_eco.odb $(call top_stamp,11_eco_spef,flow/top/extract.tcl flow/top/libs.tcl)
 	export EXTRACT_STAGE=11_eco; $(TOP_EXTRACT) 2>&1 | tee $(TOP_BUILD)/logs/11_eco_spef.log
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_eco.odb $(TOP_BUILD)/11_eco.spef $(call top_stamp,12_eco,flow/top/eco.tcl flow/top/ports.tcl flow/top/trunk_rule.tcl flow/top/regions.tcl $(TOP_TIMING))
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_eco.odb $(TOP_BUILD)/11_eco.spef $(call top_stamp,12_eco,flow/top/eco.tcl flow/top/ports.tcl flow/top/trunk_rule.tcl flow/top/route_markers.tcl flow/top/regions.tcl $(TOP_TIMING))
 	export ECO_FROM=11_eco ECO_TO=12_eco; $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/12_eco.log
 
 # Setup that the rounds leave is taken by Vt swaps timed on the last

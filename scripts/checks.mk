@@ -73,3 +73,15 @@ check-trunk-rule: $(BUILD)/top/8_cts_tree.odb
 	@mkdir -p $(BUILD)/checks
 	set -o pipefail; TRUNK_DB=$< openroad -no_init -no_splash -exit scripts/trunk_rule_selftest.tcl 2>&1 | tee $(BUILD)/checks/trunk_rule_selftest.log
 	@grep -q "^PASS trunk rule check" $(BUILD)/checks/trunk_rule_selftest.log
+
+# ROUTER MARKERS
+# The top's routing stages stop where the detailed router left markers. This
+# self-test plants a report with one marker, one with an unread line and a
+# missing one, and fails unless each stops the check.
+.PHONY: check-route-markers
+test: check-route-markers
+check-route-markers: flow/top/route_markers.tcl scripts/route_markers_selftest.tcl
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; MARKERS_DIR=$(BUILD)/checks/route_markers openroad -no_init -no_splash -exit \
+	  scripts/route_markers_selftest.tcl 2>&1 | tee $(BUILD)/checks/route_markers_selftest.log
+	@grep -q "^PASS route markers" $(BUILD)/checks/route_markers_selftest.log

@@ -8,10 +8,13 @@ source $::env(ROOT)/flow/top/timing.tcl
 source $::env(ROOT)/flow/top/regions.tcl
 source $::env(ROOT)/flow/top/ports.tcl
 source $::env(ROOT)/flow/top/trunk_rule.tcl
+source $::env(ROOT)/flow/top/route_markers.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/rxeq_top.func.sdc
 set block [ord::get_db_block]
 set reports $top_build/reports
+# The database that the round starts from routed clean.
+check_route_markers $reports/${eco_from}_violations.rpt "eco $eco_to, input $eco_from"
 
 # ECO ON THE ROUTED TOP
 # The routed top is timed on its own extraction (ECO_FROM.spef, written by
@@ -162,29 +165,24 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
 
-# An incremental detailed route can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. In top-c1 it did so on
-# two flops in turn, and with each net's wires taken out in turn the third
-# route held at 2,700 markers for 20 iterations. On DRT-1231 every wire is
-# taken out instead and the whole top is routed again from its guides.
-set_routing_layers -signal M2-M7 -clock M6-M7
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/${eco_to}_violations.rpt -verbose 1} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "eco: detailed route failed: $message"
+# Every wire is taken out and the whole top is routed again from its guides,
+# the changed nets' new ones among them. An incremental detailed route of the
+# changed nets alone stopped with DRT-1231 (a pin without an access point) on
+# nets that the ECO did not touch, in top-c1 twice in a row. Routing the top
+# again in the same session after such a stop held at 1,379 markers, most of
+# them on the clk trunk nets' M6 and M7 shapes, for 60 iterations; a full
+# route from the guides without the incremental attempt ended at 0 markers
+# in 28 minutes (runs/top-c1.rst, ECO).
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  puts "eco: DRT-1231 on $pin, every wire is taken out and the top is routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $reports/${eco_to}_violations.rpt -verbose 1
 }
+set_routing_layers -signal M2-M7 -clock M6-M7
+detailed_route -output_drc $reports/${eco_to}_violations.rpt -verbose 1
+check_route_markers $reports/${eco_to}_violations.rpt "eco $eco_to"
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"
 }
