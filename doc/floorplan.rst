@@ -862,13 +862,21 @@ extraction drops the router's patches from the database it runs in.
 Two ECO rounds follow, each timed on the extraction of the one before. A
 round buffers any port that still meets logic, repairs slew and
 capacitance with ``scan_en`` free, repairs setup at SS to a margin of 25 ps
-and hold at both corners to 14 ps, and routes the changed nets again. A
-round passes the database on unchanged where both margins hold. Unchanged cells are locked
-while the new and resized ones are legalized, and the wires of every net
-whose pins changed or moved are taken out before the incremental global
-and detailed route. Setup is repaired by Vt swaps ahead of any other move,
-and buffers are never removed, since merging two routed nets stopped the
-incremental router (GRT-0703).
+and hold at both corners to 14 ps, and routes the top again. A round
+passes the database on unchanged where both margins hold. Unchanged cells
+are locked while the new and resized ones are legalized, and the wires of
+every net whose pins changed or moved are taken out before the incremental
+global route, which gives those nets new guides. Every wire is then taken
+out and the detailed router routes the whole top from its guides. On
+top-c1 an incremental detailed route of the changed nets stopped on pins
+without an access point (DRT-1231) on nets that the round had not
+touched, and a full route that followed it in the same session held at
+1,379 markers; the full route alone ended clean in 28 minutes
+(runs/top-c1.rst, First ECO round). Each round stops on a marker left in
+its own router report or its input's (``flow/top/route_markers.tcl``).
+Setup is repaired by Vt swaps ahead of any other move, and buffers are
+never removed, since merging two routed nets stopped the incremental
+router (GRT-0703).
 
 The rounds foresee more than they gain. The repair estimates each net of a
 cell that it changes from placement, and in top-r15 that estimate lay about
@@ -911,11 +919,11 @@ given back against top-r16 at the same point (-16.1 ps against -40.5 ps
 extracted). These are the places to find more, first item first:
 
 - The ECO's incremental detailed route on top-c1 stopped twice on pins
-  without an access point (DRT-1231) and then held at 2,700 markers. The
-  round now routes the whole top again from its guides on DRT-1231, which
-  in a trial ended clean in 28 minutes with -1.9 ps of setup at SS and
-  +11.3 ps of hold at FF extracted (runs/top-c1.rst). The second round,
-  the Vt swaps and sign-off have not run on the planned tree.
+  without an access point (DRT-1231) and then held at 2,700 markers. Each
+  round now routes the whole top again from its guides, which in a trial
+  on top-c1 ended clean in 28 minutes with -1.9 ps of setup at SS and
+  +11.3 ps of hold at FF extracted (runs/top-c1.rst). The cause of the
+  lost pin access is not found.
 - The gain unit's gated branches hang from trunk level 1 and reach their
   leaves 20 to 25 ps after the rest once routed, where the placement
   estimate had them level. They are the latest tenth of the spine.

@@ -213,6 +213,57 @@ and timed on both corners, it reads:
 The second ECO round, the Vt swaps, the final stage and sign-off did not
 run on it in this session.
 
+First ECO round, as committed at b35fa5c
+---------------------------------------
+
+The committed round (incremental route first, the full route from the
+guides on DRT-1231) ran on top-c1's ``10_drt`` at 7 threads on
+2026-12-26. The incremental route stood at 1,379 markers after its 1st
+iteration and stopped on ``u_notch/minus_nre[19]`` D in its 2nd, as
+before. The full route that followed in the same session went from 22,243
+markers to 1,379 by its 5th iteration and held there to its 64th (28
+minutes). 991 of the markers lay
+on M6 and M7, most on the trunk nets and ``clk`` (``clk_trunk_2_1_out``
+156, ``clkbuf_0_clk_out`` 93, ``clk_trunk_1_0_out`` 87). The trial above,
+which ran the same full route without the incremental attempt ahead of
+it, ended with none. The same count in both calls suggests that the
+second call inherits markers or state from the failed one; we have not
+shown which.
+
+The round then wrote ``11_eco.odb`` as routed: neither the detailed-route
+stage nor the ECO read the router's marker report, and the second round
+started on the database before we stopped it. Since commit edd8787 every
+round routes the whole top from its guides without the incremental
+attempt, and the rounds stop on any marker that the router leaves, on
+their input's report as well as their own (``flow/top/route_markers.tcl``).
+Read on this round's report, the check stops with ``1379 router markers
+left``; on top-c1's ``10_drt`` report it passes. ``make
+check-route-markers`` plants a report with one marker, one with an unread
+line and a missing one, and the check refused all three.
+
+Placement in two clones
+-----------------------
+
+The clean release run (top-r17) started from a fresh clone in another
+folder. Its synthesized netlist equals top-c1's except the RTL paths that
+Yosys writes into ``src`` attributes, and its databases hold the same
+cells, locations, orientations and connections as top-c1's from the
+floorplan to ``6_global.odb`` (a dump of every instance and net). Its
+``7_place.odb`` differs: 94 cells sit on other rows, and the first
+legalization after ``repair_design`` reports 13,908.6 um of displacement
+against 13,908.0 um. The placement repair stage (``flow/top/repair.tcl``)
+run once more at 7 threads from top-r17's ``6_global.odb`` in a third
+folder wrote a database byte-identical to top-r17's. The stage therefore
+repeats from one database, and the two databases differ in the source
+paths that the ODB keeps for each module (``/work/main/rtl/...`` against
+the clone's folder). We have not shown how those strings change the
+repair's result; an order in the tool that follows memory addresses would
+do it. The repeat of release 1.1 therefore starts from top-r17's own tree
+database, and top-c1 is a run of the same scripts on a placement that
+differs in 94 cells. Dropping the ``src`` attributes from the netlist that
+the stages read would take the checkout's folder out of the databases; it
+was not done in this release, since it reruns every top stage.
+
 Open after top-c1
 -----------------
 
