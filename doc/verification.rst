@@ -62,6 +62,10 @@ formal proofs.
      - global route, detailed route, ECO and final stages of the top; ``make check-trunk-rule`` plants one
      - OpenROAD
      - no, it needs the tree
+   * - Router markers left after a route
+     - ECO rounds of the top, on their own and their input's report; ``make check-route-markers`` plants them
+     - OpenROAD (Tcl)
+     - yes, the planted cases
    * - Clock network's share of power
      - ``make clock-power`` on each level's sign-off output
      - OpenROAD (Python)
@@ -723,6 +727,22 @@ the ``clk`` trunk has lost the rule ``clk_trunk``
 one trunk net of the tree database and fails unless the check refuses it.
 On top-c1's tree it passed the intact database and refused
 ``clk_port_2_out`` once its rule was gone.
+
+Router markers
+--------------
+
+The detailed router ends without an error where it leaves markers, and up
+to commit edd8787 no stage read them: an ECO round of top-c1 wrote its
+database with 1,379 markers (runs/top-c1.rst, First ECO round). Each ECO
+round now reads its input's marker report and its own
+(``flow/top/route_markers.tcl``) and stops unless both are empty; a
+missing report or a line that is neither a marker, its sources nor its box
+stops it too. ``make check-route-markers`` plants a report with one
+marker, one with an unread line and a missing one, and fails unless each
+stops the check; it passed in CI's dry run at commit f87171b and refused
+all three. On that round's report the check stops with 1,379 markers, and
+on top-c1's detailed route it passes. The detailed-route stage itself
+does not read its report; the first ECO round does.
 
 Register stages
 ---------------

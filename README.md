@@ -113,7 +113,7 @@ The project needs these installed tools:
 | `make integration-figures` | clock insertion at the port registers (one session a corner) and the pin table of the final top, in `build/handoff/integration` |
 | `make clock-reading` | the spine's clock arrivals by trunk, leaf buffer and wire on the final top |
 | `make check-clock-sinks` | self-test of the flow's stop on a clock buffer without a sink |
-| `make check-clock-arrivals`, `make check-trunk-rule` | self-tests of the clock arrival report's stop on an empty group and of the stages' stop on a trunk net without its rule |
+| `make check-clock-arrivals`, `make check-trunk-rule`, `make check-route-markers` | self-tests of the clock arrival report's stop on an empty group, of the stages' stop on a trunk net without its rule, and of the ECO's stop on markers that the router left |
 | `make clock-power` | the clock network's share of each level's sign-off power |
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model-check`, `make model-vectors` | the reference model's own checks, and the vectors in `tests/cases` |
