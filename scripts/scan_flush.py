@@ -597,7 +597,8 @@ def main():
     parser.add_argument("--tile-netlist", help="tile netlist read as rxeq_tile at the top")
     parser.add_argument("--chains", help="the tile's chain list from stitching")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--clock-gate-model", default="tb/cells/icg_model.v")
+    parser.add_argument("--clock-gate-model", nargs="+", default=["tb/cells/icg_model.v"],
+                        help="behavioural models of the clock gates, which have no function in Liberty")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
@@ -611,7 +612,7 @@ def main():
         if not arguments.tile_netlist:
             sys.exit("FAIL scan: the top needs --tile-netlist")
         netlists.append(arguments.tile_netlist)
-    for path in netlists + arguments.liberty + [arguments.clock_gate_model] + ([arguments.chains] if arguments.chains else []):
+    for path in netlists + arguments.liberty + arguments.clock_gate_model + ([arguments.chains] if arguments.chains else []):
         if not Path(path).is_file():
             print(f"FAIL scan {arguments.level}: {path} is missing")
             sys.exit(1)
@@ -669,7 +670,7 @@ def main():
     else:
         width = modules[TILE_MODULE].widths["win_sample"]
         command.append(f"+define+TAPS={(abs(width[0] - width[1]) + 1) // 8}")
-    command += [str(models), arguments.clock_gate_model] + netlists + ["tb/scan_tb.sv"]
+    command += [str(models)] + arguments.clock_gate_model + netlists + ["tb/scan_tb.sv"]
     started = time.time()
     status = run(command, out / "build.log", arguments.timeout)
     build_time = time.time() - started

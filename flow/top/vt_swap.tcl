@@ -65,6 +65,41 @@ for {set round 1} {$round <= 400} {incr round} {
   if {[get_property $path slack] >= $tile_margin || ![swap_path $path]} break
 }
 puts [format "vt_swap: worst path into a tile %.1f ps" [get_property [worst_path -to $tile_pins] slack]]
+
+# HOLD AFTER THE SWAPS
+# A swap speeds every path through the cell, the shortest ones too. In
+# top-r17's first run the swaps took hold at FF from 14.0 to 9.9 ps, on scan
+# hops from a swapped flop straight into the next flop's SI (u_align/h1[23]
+# to u_align/h1[19]). While hold is under the ECO's margin, the swapped cells
+# on the worst hold path go back to LVT. Reading hold after each swap inside
+# the swap loop left this session's timing wrong (-664.7 ps of setup where a
+# new session read +78.3 ps), so the swaps are undone after the loop.
+set hold_margin 14
+set undone {}
+for {set round 1} {[hold_slack] < $hold_margin && $round <= 100} {incr round} {
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    lappend names [get_full_name [get_cells -of_objects $pin]]
+  }
+  set count 0
+  foreach name $names {
+    set index [lsearch -exact $swapped $name]
+    if {$index < 0} continue
+    set inst [get_cells $name]
+    replace_cell $inst [regsub {_SL$} [get_property $inst ref_name] _L]
+    set swapped [lreplace $swapped $index $index]
+    lappend undone $name
+    incr count
+  }
+  if {$count == 0} {
+    puts "vt_swap: no swapped cell on the worst hold path"
+    break
+  }
+}
+puts [format "vt_swap: %d swaps undone for hold" [llength $undone]]
 set hold_after [hold_slack]
 puts [format "vt_swap: %d cells to SLVT; setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" [llength $swapped] \
   [setup_slack] [sta::total_negative_slack -max -corner ss] $hold_after]
@@ -74,6 +109,10 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 set out [open $reports/13_vt_swapped.txt w]
 puts $out [join $swapped \n]
 close $out
+set out [open $reports/13_vt_undone.txt w]
+puts $out [join $undone \n]
+close $out
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/13_vt_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $reports/13_vt_hold_ff.rpt
 
 write_db $top_build/13_vt.odb
