@@ -914,9 +914,9 @@ Release 1.0 met timing by small margins (top-r16: +9.3 ps setup at SS,
 +4.7 ps hold at FF in sign-off and +2.9 ps in flat timing), and most of its
 setup paths were set by the skew of the spine's ``clk`` registers, which
 spread over 132 ps at SS. The planned tree of release 1.1 reads 57.2 ps on
-the detailed route of top-c1 (398.5 to 455.7 ps), with 19 ps of setup
-given back against top-r16 at the same point (-16.1 ps against -40.5 ps
-extracted). These are the places to find more, first item first:
+the detailed route of top-c1 (398.5 to 455.7 ps) and 43.5 ps on the final
+database of top-r17 (397.8 to 441.3 ps), with setup at SS of -11.6 ps
+extracted after top-r17's detailed route (-40.5 ps in top-r16). These are the places to find more, first item first:
 
 - The ECO's incremental detailed route on top-c1 stopped twice on pins
   without an access point (DRT-1231) and then held at 2,700 markers. Each
@@ -932,6 +932,13 @@ extracted). These are the places to find more, first item first:
 - Hold is repaired to 14 ps at the global route and in the ECO, for the
   release's target of +10 ps at FF with room for the 4 ps that flat timing
   read worse than the tiles' views in top-r16.
+- Nothing limits the slew at the tiles' input pins. The tile's view gives
+  them no limit and a setup time that does not follow the slew, so the
+  placement repair, the ECO and sign-off pass a net that reaches a tile
+  with 1.6 ns of slew. In top-r17 three nets from the ADC end of the spine
+  to ``u_tile_11`` (341 um, no repeater) failed flat timing at SS by up to
+  82.8 ps, where the view read +260.7 ps (runs/top-r17.rst, Flat timing).
+  A slew limit at the tiles' pins from placement on is the next change.
 
 Checks
 ~~~~~~

@@ -36,6 +36,15 @@ checks at the top, lock included, and gave the same figures
 Hold is thin, and flat timing of top-r16 reads +2.9 ps at FF (What was not
 checked).
 
+Release 1.1 is not cut (doc/release.rst), so these figures stay those of
+release 1.0. Its run top-r17, on the planned ``clk`` tree, moves the clock
+insertion: the mean of early and late arrival at SS and FF is 379.9 and
+240.4 ps at the ADC port registers, 393.0 and 248.9 ps at the decision
+registers, 390.3 and 247.0 ps over all 3,412 ``clk`` registers, and 114.6
+and 63.8 ps over the ``cfg_clk`` registers (``make integration-figures``
+on top-r17's final database). The chip's tree must take its figures from
+the release that is delivered.
+
 Placement and neighbours
 ------------------------
 

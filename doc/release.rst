@@ -1,5 +1,86 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is not cut. It was to replace the top's ``clk`` tree with a
+planned one and close the top again with margin at both corners, with the
+RTL, outlines, pins, the tile and its committed views unchanged. Its clean
+run (tile-r24, top-r17; runs/top-r17.rst) built both levels to GDS and
+passed sign-off's own checks, but the project's flat timing of the top
+fails setup at SS, so ``signoff run --release`` was not run and release
+1.0 below stays the one delivered.
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's ``clk`` tree is planned: a port line, a four-level binary trunk
+  with matched segments under the rule ``clk_trunk`` (0.160 um, bar vias,
+  M6 and M7) to the final database, 16 taps, branches and leaves of 8
+  registers, clock gates sized and hung by trunk level, and a balance step
+  (doc/floorplan.rst, Clock tree).
+- The global route's setup repair removes no buffer, which had raised
+  GRT-0229; the rule no longer comes off any net.
+- Ports are buffered in the tree stage; each ECO round routes the whole
+  top again from its guides and stops on any router marker; the Vt swaps
+  give back the swaps that took hold under 14 ps.
+- The scan flush and the four-state run model every clock-gate size.
+
+Both releases side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (top-r16, commit a26395f)
+     - 1.1 run (top-r17, commits c525dd0 to e39c495)
+   * - Spread of the spine's ``clk`` registers at SS (``make clock-reading``)
+     - 132.2 ps
+     - 43.5 ps
+   * - Setup at SS, sign-off
+     - +9.3 ps
+     - +25.0 ps
+   * - Hold at FF, sign-off
+     - +4.7 ps
+     - +12.9 ps
+   * - Setup at SS, flat timing
+     - +9.3 ps
+     - -82.8 ps (three nets into ``u_tile_11``, fails)
+   * - Hold at FF, flat timing
+     - +2.9 ps (a top path)
+     - +7.6 ps (inside the tiles, tile-r23's own path); +12.5 ps into a tile
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Static IR drop
+     - 1.54%
+     - 1.54%
+   * - SLVT share of the top's cells
+     - 2.3%
+     - 1.8% (1,076 of 61,345)
+   * - Power at the workload
+     - 87.1 mW
+     - 86.3 mW
+   * - Clock network's share of power
+     - not measured at the top (its databases are gone)
+     - 2.80 mW: 14.1% of the top's own cells, 3.2% of the block; tile 12.0% in both
+   * - Sign-off verdict
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS (30 checks), ``--record``; ``--release`` not run
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff run --release`` and ``make handoff`` on 1.1, since flat
+  timing failed first.
+- Sign-off, flat timing and the scan flush on the repeat, whose databases
+  are byte-identical to top-r17's.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``rxeq_top`` to chip integration: one receive port's DSP
 (12-phase FFE, narrowband-interference canceller and speculative DFE) as a
@@ -17,7 +98,7 @@ among them, and the top's passed 31 (runs/tile-signoff.txt,
 runs/top-signoff.txt).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +133,7 @@ the chip's tree must meet, the pins, keep-outs, power, resets, scan and
 modes.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +176,7 @@ Results
      - 0
 
 What was checked
-----------------
+~~~~~~~~~~~~~~~~
 
 - Every check of ``signoff`` on both levels: the testbench on the RTL and
   on the synthesized and final netlists, coverage and mutants, equivalence,
@@ -112,7 +193,7 @@ What was checked
   commit d01afd2 in 12 minutes).
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - Equivalence compares with ``scan_en`` low only, and leaves the scan
   outputs out. The scan chains are covered by the flush instead.
@@ -130,7 +211,7 @@ What was not checked
   edges.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Hold margins are thin (+4.7 ps in sign-off, +2.9 ps in flat timing).
 - The spine's ``clk`` registers spread over 132 ps at SS, and the routed

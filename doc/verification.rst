@@ -97,7 +97,12 @@ The bench runs under Verilator (``--binary --timing``). ``make bench``
 builds it into ``build/bench`` and runs all twelve runs, and
 ``make bench-<run>`` runs one. The kit clock gate is replaced by the
 behavioural model ``tb/cells/icg_model.v`` for these targets only. The
-sign-off tool brings its own cell models.
+sign-off tool brings its own cell models. The scan flush and the
+four-state run on the netlists also read a generated file
+(``build/cells/icg_sizes.v``, written by ``scripts/project.mk``) that
+gives every other ICG size and flavor the same model, since the top's
+planned tree uses ``ICGx2`` to ``ICGx5``; without it the top's scan flush
+stopped in Verilator on ``ICGx2_ASAP7_75t_L`` (top-r17 at commit fdfc635).
 
 Clocks and sampling
 ~~~~~~~~~~~~~~~~~~~

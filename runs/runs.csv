@@ -65,3 +65,13 @@ top-c1,top,global_route,b5c293a,20.2,0.0,14.0,0,,,
 top-c1,top,detail_route,b5c293a,-16.1,-117.7,1.0,,0,,
 top-c1,top,eco_round1,26afc51,,,,,,,
 top-c1,top,eco_round1_full_route,b35fa5c,-1.9,-1.9,11.3,,0,,
+tile-r24,tile,signoff,c525dd0,156.2,0.0,7.6,0,0,16591,2219.7
+top-r17,top,place,c525dd0,5.0,0.0,5.0,,,,
+top-r17,top,cts,c525dd0,5.7,0.0,11.8,,,,
+top-r17,top,global_route,c525dd0,20.0,0.0,14.0,0,,,
+top-r17,top,detail_route,c525dd0,-11.6,-54.4,8.9,,0,,
+top-r17,top,eco_round1,fdfc635,-6.5,-6.5,13.0,,0,,
+top-r17,top,eco_round2,fdfc635,11.3,0.0,14.0,,0,,
+top-r17,top,vt_swap_first,fdfc635,25.0,0.0,9.9,,,,
+top-r17,top,final,e39c495,25.0,0.0,12.9,,0,,
+top-r17,top,signoff,e39c495,25.0,0.0,12.9,0,0,61345,7252.7

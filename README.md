@@ -27,27 +27,35 @@ Open, with the margin they leave (doc/floorplan.rst, Timing margin):
 - The spine's `clk` registers spread over 132 ps at SS, which sets most of
   the setup paths that the ECO met.
 
-**Release 1.1 is under way and not signed off.** It replaces the top's
-`clk` tree with a planned one: a port line, a four-level binary trunk along
-the spine with matched segments and the non-default rule `clk_trunk`
-(0.160 um wires, bar vias, M6 and M7) from the tree to the final database,
-16 taps, branches and leaves of 8 registers, and clock gates balanced by
-trunk level (doc/floorplan.rst, Clock tree). Its first run, top-c1 at
-commits b5c293a and 26afc51, routed with no overflow and no router
-violation, and its extracted detailed route reads the spine's registers
-over 57.2 ps at SS (132.2 ps in top-r16), with -16.1 ps of setup and
-+1.0 ps of hold before the ECO (-40.5 ps and +0.6 ps in top-r16). The
-first ECO round's incremental detailed route did not converge and was
-stopped. The round now routes the whole top again from its guides when the
-incremental route stops on a pin without access (DRT-1231), and a trial of
-that on top-c1 ended clean with -1.9 ps of setup at SS and +11.3 ps of hold
-at FF extracted (-17.0 ps and +4.8 ps after top-r16's first round). The
-second round, the Vt swaps and sign-off have not run on the planned tree
-(runs/top-c1.rst). The release's
-targets (spread at most 60 ps, setup at least +20 ps and hold at least
-+10 ps in sign-off and flat timing) have no sign-off figure yet, and the
-clean release run (tile-r24, top-r17) has not been made. The release
-figures below are still those of 1.0.
+**Release 1.1 is not cut.** It replaces the top's `clk` tree with a
+planned one: a port line, a four-level binary trunk along the spine with
+matched segments and the non-default rule `clk_trunk` (0.160 um wires, bar
+vias, M6 and M7) from the tree to the final database, 16 taps, branches and
+leaves of 8 registers, and clock gates balanced by trunk level
+(doc/floorplan.rst, Clock tree). Its clean run, tile-r24 and top-r17 (one
+`make -j 2 signoff` in a fresh clone, restarted twice in its folder at
+commits fdfc635 and e39c495 for two defects that it showed; runs/top-r17.rst),
+gives:
+
+- the spine's `clk` registers over 43.5 ps at SS (397.8 to 441.3 ps,
+  `make clock-reading`), against 132.2 ps in top-r16 and a target of 60 ps;
+- `SIGNOFF PASS` on both levels in `--record` runs (top: 30 checks, lock
+  included), with +25.0 ps setup at SS and +12.9 ps hold at FF at the top
+  (targets +20 and +10 ps), 1.54% IR drop, 1.8% SLVT and 86.3 mW, of which
+  the top's clock network takes 2.80 mW;
+- no global-route overflow, no router marker, the trunk rule kept to the
+  final database, 13 chains flushed, the four-state run and the floorplan
+  checks passing, and a repeat from the tree database that wrote
+  byte-identical databases to the end;
+- **flat timing failing setup at SS by 82.8 ps** on three nets into
+  `u_tile_11` that run 341 um from the ADC end of the spine with no
+  repeater (1.6 ns of slew at the tile's pin). The timing in the flow and
+  in sign-off reads the tile's view, which has no slew limit on its pins,
+  and put the same path at +260.7 ps. The flow needs a slew limit at the
+  tiles' pins; that is the next step.
+
+`signoff run --release` was not run on 1.1, and the release figures below
+are still those of 1.0.
 
 ## Targets and results
 
@@ -104,7 +112,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run, the clock-sink self-test and the RTL freeze check (12 minutes in a fresh clone with an empty HOME, commit d01afd2) |
+| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run, the clock-sink, clock-arrival and router-marker self-tests and the RTL freeze check (24 minutes in a fresh clone with an empty HOME and the system's Python, commit f87171b, beside a routing run) |
 | `make` | synthesis, floorplan, power grid, scan and placement of both levels |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; `make top-eco` stops at the top's ECO stage on the routed database |
 | `make -j 2 signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing`, the floorplan and register-stage checks on the final databases (`check-final`), the four-state run on the netlists (`xcheck-netlist`) and `handoff`; two jobs of 7 threads (`THREADS`, pinned in the Makefile) |
