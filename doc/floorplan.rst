@@ -889,7 +889,12 @@ setup at SS clears 25 ps. The two flavors share their layout but for the
 implant, so this stage routes nothing and its timing is exact. Paths into a
 tile are swapped until they clear 40 ps on the tile's view, since flat
 timing read up to 33 ps less than the view on the broadcast into
-``u_tile_11`` in top-r15 (-14.2 ps flat where the view gave +18.6 ps).
+``u_tile_11`` in top-r15 (-14.2 ps flat where the view gave +18.6 ps). A swap
+speeds the short paths through the cell too: in top-r17 the swaps took
+hold at FF from 14.0 to 9.9 ps on scan hops from swapped flops into the
+next flop's ``SI``. After the swaps, while hold is under 14 ps, the
+swapped cells on the worst hold path go back to LVT (27 in top-r17, for
++25.0 ps setup and +12.9 ps hold).
 
 Ports are buffered in the tree stage (``flow/top/ports.tcl``), since
 synthesis and placement leave 57 ports on logic: the configuration ports,
