@@ -131,6 +131,14 @@ The project needs these installed tools:
 `build/` holds every result. Each stage writes its own database and runs
 again when the content of its inputs changes.
 
+Results repeat exactly at one thread count from one database: top-r17's
+stages from its tree to the final database, run twice, wrote
+byte-identical databases. Two clones in different folders do not: the
+databases keep the RTL's source paths, and from the placement repair on
+the top's cells land differently (94 cells in the case measured;
+runs/top-c1.rst, Placement in two clones). Compare runs from the same
+folder, or from one copied database.
+
 ## Repository
 
 | Folder | Contents |
