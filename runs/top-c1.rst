@@ -214,7 +214,7 @@ The second ECO round, the Vt swaps, the final stage and sign-off did not
 run on it in this session.
 
 First ECO round, as committed at b35fa5c
----------------------------------------
+----------------------------------------
 
 The committed round (incremental route first, the full route from the
 guides on DRT-1231) ran on top-c1's ``10_drt`` at 7 threads on
