@@ -943,7 +943,9 @@ extracted after top-r17's detailed route (-40.5 ps in top-r16). These are the pl
   with 1.6 ns of slew. In top-r17 three nets from the ADC end of the spine
   to ``u_tile_11`` (341 um, no repeater) failed flat timing at SS by up to
   82.8 ps, where the view read +260.7 ps (runs/top-r17.rst, Flat timing).
-  A slew limit at the tiles' pins from placement on is the next change.
+  A slew limit at the tiles' pins from placement on is the next change;
+  one more ECO round with a 320 ps limit on top-r17 buffered 25 nets and
+  flat timing then read +26.4 ps at SS (a trial, not signed off).
 
 Checks
 ~~~~~~

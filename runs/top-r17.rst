@@ -299,6 +299,39 @@ Checks on the same databases
 - ``scripts/clock_power.py`` on the record run's output (``make
   clock-power`` reads the default folder): 2.80 mW, 3.2% of the block.
 
+Trial: a slew limit in the last ECO round
+-----------------------------------------
+
+In a folder of its own, top-r17's ``12_eco`` database and extraction went
+through one more ECO round with a single line added to a copy of
+``flow/top/eco.tcl``: ``set_max_transition 320 [current_design]`` after
+the SDC, so that the round's electrical repair sees the tiles' input pins.
+The round found 18 slew misses, put 43 buffers on 25 nets, swapped 17
+cells' Vt and added 6 hold buffers, and routed the top again from its
+guides with no marker. Then the committed extraction, Vt swap (531 cells,
+30 undone) and final stages ran, and ``make flat-timing`` on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - top-r17
+     - Trial
+   * - Flow, final: setup at SS, hold at FF
+     - +25.0 ps, +12.9 ps
+     - +26.3 ps, +12.9 ps
+   * - Flat timing, functional SS: setup
+     - -82.8 ps
+     - +26.4 ps (``u_nco/ncob[57]`` to ``u_rls/correlation_sum[43]``)
+   * - Flat timing, functional FF: hold (into a tile)
+     - +7.6 ps (+12.5 ps)
+     - +7.6 ps (+12.8 ps)
+
+All eight flat sessions of the trial passed (``make flat-timing`` exit 0,
+shift +6,492.1 ps setup at SS). Sign-off did not run on it,
+and the trial's databases are not kept in the project. It shows the cause
+and the size of the fix; the flow change itself is for the next run.
+
 Open after top-r17
 ------------------
 
@@ -306,7 +339,8 @@ Open after top-r17
   ``u_tile_11``, which the view-based timing cannot see. The flow needs a
   slew limit on the tiles' input pins, so that the placement repair and
   the ECO buffer such nets; a design-wide limit of 320 ps, the kit's own
-  cell limit, gives 18 slew misses on the final database.
+  cell limit, gives 18 slew misses on the final database, and one ECO
+  round with it took flat setup at SS to +26.4 ps in a trial (above).
 - Release 1.1 is not cut: ``signoff run --release`` was not run, and
   the target of +20 ps setup in flat timing is missed.
 - Hold at FF in flat timing is +7.6 ps inside the tiles, the tile's own

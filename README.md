@@ -52,7 +52,9 @@ gives:
   repeater (1.6 ns of slew at the tile's pin). The timing in the flow and
   in sign-off reads the tile's view, which has no slew limit on its pins,
   and put the same path at +260.7 ps. The flow needs a slew limit at the
-  tiles' pins; that is the next step.
+  tiles' pins: in a trial, one more ECO round with a 320 ps limit buffered
+  25 nets and flat timing read +26.4 ps at SS (not signed off; that flow
+  change is the next step).
 
 `signoff run --release` was not run on 1.1, and the release figures below
 are still those of 1.0.
