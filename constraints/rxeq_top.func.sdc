@@ -21,6 +21,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# TILE PINS
+# The tiles' timing views give their input pins no slew limit, although each
+# pin drives kit cells inside the tile whose limit is 320 ps. The design is
+# held to that limit, so that repair buffers the long nets into the tiles.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
