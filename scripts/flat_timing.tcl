@@ -142,6 +142,21 @@ foreach {group pattern direction} $port_groups {
   puts $summary [format "  %-10s %9d %7.1f %7.1f %7.1f %7.1f" $group [dict size $names] $early $late $mean $spread]
 }
 
+# slew limits
+# The tiles' views carry no slew limit on their pins, so a slow edge into a
+# tile shows only here, at the kit cells behind the pin.
+set slew_misses [sta::max_slew_violation_count]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [split [string trim [sta::redirect_string_end]] "\n"]
+puts $summary "\nSlew limit misses: $slew_misses"
+foreach line [lrange $slew_report 0 24] {
+  puts $summary "  $line"
+}
+if {[llength $slew_report] > 25} {
+  puts $summary "  ... [expr {[llength $slew_report] - 25}] more lines"
+}
+
 # annotation
 sta::redirect_string_begin
 report_parasitic_annotation
@@ -163,6 +178,13 @@ foreach check {setup hold} {
   if {$slack < 0} {
     set failed 1
   }
+}
+set verdict [expr {$slew_misses ? "FAIL" : "PASS"}]
+set line [format "%s flat %s %s %s slew %d pins over their limit" $verdict $design $mode $corner $slew_misses]
+puts $summary $line
+puts $line
+if {$slew_misses} {
+  set failed 1
 }
 close $summary
 if {$failed} {
