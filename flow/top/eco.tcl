@@ -110,8 +110,12 @@ if {[llength $unbuffered]} {
     read_spef -corner $corner $top_build/$eco_from.spef
   }
 }
+# The slew margin is 30%, because flat timing reads the nets at the tiles'
+# pins slower than the views do. A tile output seen at 256 ps through the
+# view reached 343 ps at its load in flat timing (u_tile_8/scan_out[0] to
+# u_rls/u_gain/det3[10], in a trial on top-r17 with a 5% margin).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 30 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 # Setup is repaired by Vt swaps first, which keep each cell's footprint, so
 # nothing moves and every routed net keeps its extraction. In top-r15 the

@@ -27,11 +27,13 @@ set hold_before [hold_slack]
 puts [format "12_eco: setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" [setup_slack] \
   [sta::total_negative_slack -max -corner ss] $hold_before]
 
-# Paths into a tile need more. Flat timing of top-r15 read up to 33 ps less
-# than the tile's view on the broadcast into u_tile_11 (flat -14.2 ps, view
-# +18.6 ps at u_tile_11/win_sample[20]), so they are swapped up to 40 ps.
+# Paths into a tile need more. The views' setup times are scalars that carry
+# neither the derates nor the slew of the tile's first cells, and flat
+# timing read up to 33 ps less than the view on the broadcast into u_tile_11
+# (top-r15: flat -14.2 ps, view +18.6 ps at u_tile_11/win_sample[20]). Flat
+# timing must reach +20 ps, so they are swapped up to 55 ps.
 set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rxeq_tile" *] -filter "direction == input"]
-set tile_margin 40
+set tile_margin 55
 proc worst_path {args} {
   return [lindex [find_timing_paths -path_delay max -corner ss -sort_by_slack {*}$args] 0]
 }
@@ -44,6 +46,9 @@ proc swap_path {path} {
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
     if {![string match *_ASAP7_75t_L $master]} continue
+    # Registers stay LVT. A faster flop also speeds its scan hop into the
+    # next flop's SI, which took hold at FF from 14.0 to 9.9 ps in top-r17.
+    if {[llength [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]]} continue
     set fast [regsub {_L$} $master _SL]
     if {[get_lib_cells -quiet $fast] eq ""} continue
     replace_cell $inst $fast
@@ -101,8 +106,8 @@ for {set round 1} {[hold_slack] < $hold_margin && $round <= 100} {incr round} {
 }
 puts [format "vt_swap: %d swaps undone for hold" [llength $undone]]
 set hold_after [hold_slack]
-puts [format "vt_swap: %d cells to SLVT; setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" [llength $swapped] \
-  [setup_slack] [sta::total_negative_slack -max -corner ss] $hold_after]
+puts [format "vt_swap: %d cells to SLVT; setup SS %.1f ps, TNS SS %.1f ps, %.1f ps into a tile; hold %.1f ps" [llength $swapped] \
+  [setup_slack] [sta::total_negative_slack -max -corner ss] [get_property [worst_path -to $tile_pins] slack] $hold_after]
 if {$hold_after < 0 && $hold_after < $hold_before} {
   error "vt_swap: hold fell from $hold_before to $hold_after"
 }
