@@ -104,12 +104,19 @@ $(TOP_BUILD)/11_eco.spef: $(TOP_BUILD)/11_eco.odb $(call top_stamp,11_eco_spef,f
 	export EXTRACT_STAGE=11_eco; $(TOP_EXTRACT) 2>&1 | tee $(TOP_BUILD)/logs/11_eco_spef.log
 $(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_eco.odb $(TOP_BUILD)/11_eco.spef $(call top_stamp,12_eco,flow/top/eco.tcl flow/top/ports.tcl flow/top/trunk_rule.tcl flow/top/route_markers.tcl flow/top/regions.tcl $(TOP_TIMING))
 	export ECO_FROM=11_eco ECO_TO=12_eco; $(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/12_eco.log
-
-# Setup that the rounds leave is taken by Vt swaps timed on the last
-# extraction, which move no wire.
 $(TOP_BUILD)/12_eco.spef: $(TOP_BUILD)/12_eco.odb $(call top_stamp,12_eco_spef,flow/top/extract.tcl flow/top/libs.tcl)
 	export EXTRACT_STAGE=12_eco; $(TOP_EXTRACT) 2>&1 | tee $(TOP_BUILD)/logs/12_eco_spef.log
-$(TOP_BUILD)/13_vt.odb: $(TOP_BUILD)/12_eco.odb $(TOP_BUILD)/12_eco.spef $(call top_stamp,13_vt,flow/top/vt_swap.tcl $(TOP_TIMING))
+
+# Nets that the extraction still reads over 70% of the slew limit are split
+# by a buffer half-way and the top is routed again.
+$(TOP_BUILD)/12_slew.odb: $(TOP_BUILD)/12_eco.odb $(TOP_BUILD)/12_eco.spef $(call top_stamp,12_slew,flow/top/slew_split.tcl flow/top/trunk_rule.tcl flow/top/route_markers.tcl flow/top/regions.tcl $(TOP_TIMING))
+	$(TOP_OPENROAD) flow/top/slew_split.tcl 2>&1 | tee $(TOP_BUILD)/logs/12_slew.log
+$(TOP_BUILD)/12_slew.spef: $(TOP_BUILD)/12_slew.odb $(call top_stamp,12_slew_spef,flow/top/extract.tcl flow/top/libs.tcl)
+	export EXTRACT_STAGE=12_slew; $(TOP_EXTRACT) 2>&1 | tee $(TOP_BUILD)/logs/12_slew_spef.log
+
+# Setup that the rounds and the split leave is taken by Vt swaps timed on
+# the last extraction, which move no wire.
+$(TOP_BUILD)/13_vt.odb: $(TOP_BUILD)/12_slew.odb $(TOP_BUILD)/12_slew.spef $(call top_stamp,13_vt,flow/top/vt_swap.tcl $(TOP_TIMING))
 	$(TOP_OPENROAD) flow/top/vt_swap.tcl 2>&1 | tee $(TOP_BUILD)/logs/13_vt.log
 
 # Fill, the final database, its DEF, netlist and SPEF.

@@ -67,9 +67,9 @@ puts [format "setup slack SS %.1f ps, TNS SS %.1f ps; hold slack SS %.1f ps, FF 
 clock_arrivals $reports/6_final_arrivals.txt "build/top/6_final.odb, extracted"
 
 set violations 0
-# The last ECO round leaves the routed database's last violation report, its
-# own or the one before, in 12_eco_violations.rpt. The Vt swaps route nothing.
-set drc_report [open $reports/12_eco_violations.rpt]
+# The slew split leaves the routed database's last violation report, its
+# own or the one before, in 12_slew_violations.rpt. The Vt swaps route nothing.
+set drc_report [open $reports/12_slew_violations.rpt]
 foreach line [split [read $drc_report] \n] {
   if {[string match "violation type:*" [string trim $line]]} { incr violations }
 }

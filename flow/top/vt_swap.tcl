@@ -1,10 +1,10 @@
 set top_build $::env(TOP_BUILD)
-read_db $top_build/12_eco.odb
+read_db $top_build/12_slew.odb
 source $::env(ROOT)/flow/top/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/rxeq_top.func.sdc
 foreach corner {ss ff} {
-  read_spef -corner $corner $top_build/12_eco.spef
+  read_spef -corner $corner $top_build/12_slew.spef
 }
 set reports $top_build/reports
 
@@ -24,7 +24,7 @@ proc hold_slack {} {
   return [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
 }
 set hold_before [hold_slack]
-puts [format "12_eco: setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" [setup_slack] \
+puts [format "12_slew: setup SS %.1f ps, TNS SS %.1f ps; hold %.1f ps" [setup_slack] \
   [sta::total_negative_slack -max -corner ss] $hold_before]
 
 # Paths into a tile need more. The views' setup times are scalars that carry
