@@ -105,6 +105,49 @@ for {set round 1} {[hold_slack] < $hold_margin && $round <= 100} {incr round} {
   }
 }
 puts [format "vt_swap: %d swaps undone for hold" [llength $undone]]
+
+# SLEW AFTER THE SWAPS
+# The split leaves a net over the slew limit where its buffer cannot stand
+# half-way to every load (top-r18: scan_out[2], 323 ps at the port with the
+# buffer 131 um west of it). The driver of each such net goes to SLVT,
+# which keeps its footprint and wires (313 ps there).
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      error "vt_swap: unread line in the slew report: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+unset_case_analysis [get_ports scan_en]
+set slew_swapped {}
+foreach pin [slew_pins] {
+  set port [get_ports -quiet $pin]
+  if {[llength $port]} {
+    set net [[sta::sta_to_db_port $port] getNet]
+  } else {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [get_cells [[$iterm getInst] getName]]
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_L $master]} continue
+    replace_cell $inst [regsub {_L$} $master _SL]
+    lappend slew_swapped [get_full_name $inst]
+  }
+}
+set slew_left [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "vt_swap: %d drivers to SLVT for slew, %d pins left over the limit" [llength $slew_swapped] $slew_left]
+set swapped [concat $swapped $slew_swapped]
 set hold_after [hold_slack]
 puts [format "vt_swap: %d cells to SLVT; setup SS %.1f ps, TNS SS %.1f ps, %.1f ps into a tile; hold %.1f ps" [llength $swapped] \
   [setup_slack] [sta::total_negative_slack -max -corner ss] [get_property [worst_path -to $tile_pins] slack] $hold_after]
