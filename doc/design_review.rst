@@ -23,7 +23,7 @@ Most rows are covered by four kinds of run:
      - ``build/bench/NAME.log``. The sign-off checks ``bench`` (RTL) and
        ``gatesim`` (synthesized and final netlists) run the same twelve
        runs, so the sign-off run of the release (runs/top-signoff.txt,
-       record runs/top-r16.rst) holds them too.
+       record runs/top-r18.rst) holds them too.
    * - Reference model checks (``model/check_model.py``), a to j
      - ``make model-check``
      - ``build/model/checks.log``, figures in runs/model_checks.rst
@@ -223,21 +223,21 @@ four-state run on the RTL passed on commit fca929f.
        short and equal at both ends.
      - Sign-off check ``clocks``, which holds the port registers near the
        mean ``clk`` arrival, in the sign-off run of the release
-       (runs/top-signoff.txt). On the release run top-r16 every ``clk``
-       port register lies within 31.7 ps of the mean (438.9 ps at SS,
-       287.4 ps at FF), against a bar of 55.6 ps.
+       (runs/top-signoff.txt). On release 1.1's run top-r18 every ``clk``
+       port register lies within 13.1 ps of the mean (401.8 ps at SS,
+       252.9 ps at FF), against a bar of 55.6 ps (31.7 ps in top-r16).
 
        The final stage of the top reports the mean arrival at the ADC and
        decision registers at SS and FF (``flow/top/clock_arrivals.tcl``),
        and ``make flat-timing``, part of ``make signoff``, reports it on the
-       flat netlists. On top-r16 it reads 461.6 ps (SS) and 311.5 ps (FF)
-       at the ADC registers and 417.5 ps and 276.9 ps at the decision
+       flat netlists. On top-r18 it reads 396.2 ps (SS) and 249.5 ps (FF)
+       at the ADC registers and 392.7 ps and 246.9 ps at the decision
        registers.
 
-       The integration notes give these figures of top-r16, written by
+       The integration notes give these figures of top-r18, written by
        ``make integration-figures`` (``flow/top/integration_figures.tcl``,
        one session a corner).
-     - runs/top-signoff.txt, runs/top-r16.rst,
+     - runs/top-signoff.txt, runs/top-r18.rst,
        ``build/top/reports/6_final_arrivals.txt``, runs/flat-timing.txt,
        runs/top-r09.rst
    * - S1

@@ -887,14 +887,28 @@ cell that it changes from placement, and in top-r15 that estimate lay about
 to SLVT with ``replace_cell``, which keeps every net's extraction, until
 setup at SS clears 25 ps. The two flavors share their layout but for the
 implant, so this stage routes nothing and its timing is exact. Paths into a
-tile are swapped until they clear 40 ps on the tile's view, since flat
-timing read up to 33 ps less than the view on the broadcast into
-``u_tile_11`` in top-r15 (-14.2 ps flat where the view gave +18.6 ps). A swap
-speeds the short paths through the cell too: in top-r17 the swaps took
-hold at FF from 14.0 to 9.9 ps on scan hops from swapped flops into the
-next flop's ``SI``. After the swaps, while hold is under 14 ps, the
-swapped cells on the worst hold path go back to LVT (27 in top-r17, for
-+25.0 ps setup and +12.9 ps hold).
+tile are swapped until they clear 55 ps on the tile's view. The view's
+setup times are scalars that carry neither the derates nor the slew of the
+tile's first cells, and flat timing read up to 33 ps less than the view on
+the broadcast into ``u_tile_11`` in top-r15 (-14.2 ps flat where the view
+gave +18.6 ps) and 25 ps less in a trial on top-r17. A swap speeds the
+short paths through the cell too: in top-r17 the swaps took hold at FF
+from 14.0 to 9.9 ps on scan hops from swapped flops into the next flop's
+``SI``. Registers are therefore never swapped, and after the swaps, while
+hold is under 14 ps, the swapped cells on the worst hold path go back to
+LVT (2 in top-r18, for +25.2 ps setup and +13.6 ps hold).
+
+Slew is held to 320 ps on every pin, the tiles' input pins and the ports
+among them, by the top's SDC. The ECO repairs it with a 30% margin, since
+flat timing reads the nets at the tiles' pins slower than the views do (a
+tile output at 256 ps through the view reached 343 ps at its load in flat
+timing). The rounds estimate the nets they change from placement, and some
+of their repeaters came out on routes much longer than the estimate:
+top-r18's second round left 19 pins over the limit, ten on one net with
+6.9 kohm of routed wire. A last routing stage (``flow/top/slew_split.tcl``)
+therefore reads the extraction, puts a ``BUFx4`` half-way between the
+driver and the loads of each net with a pin over 224 ps, and routes the
+top again from its guides (31 nets in top-r18). The Vt swaps follow it.
 
 Ports are buffered in the tree stage (``flow/top/ports.tcl``), since
 synthesis and placement leave 57 ports on logic: the configuration ports,
@@ -918,34 +932,32 @@ Timing margin
 Release 1.0 met timing by small margins (top-r16: +9.3 ps setup at SS,
 +4.7 ps hold at FF in sign-off and +2.9 ps in flat timing), and most of its
 setup paths were set by the skew of the spine's ``clk`` registers, which
-spread over 132 ps at SS. The planned tree of release 1.1 reads 57.2 ps on
-the detailed route of top-c1 (398.5 to 455.7 ps) and 43.5 ps on the final
-database of top-r17 (397.8 to 441.3 ps), with setup at SS of -11.6 ps
-extracted after top-r17's detailed route (-40.5 ps in top-r16). These are the places to find more, first item first:
+spread over 132 ps at SS. The planned tree of release 1.1 reads 43.5 ps on
+the final database of top-r17 and 56.4 ps on that of top-r18. Release
+1.1 closes at +25.2 ps setup at SS and +13.6 ps hold at FF in sign-off,
+and +25.2 ps and +7.6 ps in flat timing (top-r18). These are the places to
+find more, first item first:
 
-- The ECO's incremental detailed route on top-c1 stopped twice on pins
-  without an access point (DRT-1231) and then held at 2,700 markers. Each
-  round now routes the whole top again from its guides, which in a trial
-  on top-c1 ended clean in 28 minutes with -1.9 ps of setup at SS and
-  +11.3 ps of hold at FF extracted (runs/top-c1.rst). The cause of the
-  lost pin access is not found.
+- Hold at FF in flat timing is the tile's own path (``u_error.es13[1]``
+  to ``u_slicer.cand8[1]`` ``SI``, +7.6 ps in every tile, as in
+  tile-r23's sign-off). Only a new tile can raise it. Paths that cross a
+  tile's edge keep +11.0 ps into a tile and +18.5 ps out of one.
+- The view's setup times at the tiles' pins carry neither the derates nor
+  the slew of the tile's first cells, so the Vt swaps hold paths into a
+  tile to 55 ps in the view for +20 ps flat. A view with slew-dependent
+  setup tables would remove that guess.
+- The ECO rounds estimate the nets they change from placement. The
+  estimate lay about 20% under the extracted wire capacitance in top-r15,
+  and repeaters on long spine routes came out far slower (6.9 kohm of
+  routed wire on a 64 um span in top-r18), which the slew split then has
+  to mend with another full route.
+- The ECO's incremental detailed route stopped on pins without an access
+  point (DRT-1231) in top-c1, so each round routes the whole top again
+  from its guides, about 30 minutes a round. The cause of the lost pin
+  access is not found.
 - The gain unit's gated branches hang from trunk level 1 and reach their
   leaves 20 to 25 ps after the rest once routed, where the placement
   estimate had them level. They are the latest tenth of the spine.
-- The ECO's repair estimates changed nets from placement, about 20% under
-  the extraction, so each round gains less than it foresees.
-- Hold is repaired to 14 ps at the global route and in the ECO, for the
-  release's target of +10 ps at FF with room for the 4 ps that flat timing
-  read worse than the tiles' views in top-r16.
-- Nothing limits the slew at the tiles' input pins. The tile's view gives
-  them no limit and a setup time that does not follow the slew, so the
-  placement repair, the ECO and sign-off pass a net that reaches a tile
-  with 1.6 ns of slew. In top-r17 three nets from the ADC end of the spine
-  to ``u_tile_11`` (341 um, no repeater) failed flat timing at SS by up to
-  82.8 ps, where the view read +260.7 ps (runs/top-r17.rst, Flat timing).
-  A slew limit at the tiles' pins from placement on is the next change;
-  one more ECO round with a 320 ps limit on top-r17 buffered 25 nets and
-  flat timing then read +26.4 ps at SS (a trial, not signed off).
 
 Checks
 ~~~~~~

@@ -6,44 +6,42 @@ macro, the decision receiver and the link-layer controller. The ports and
 registers are specified in ``doc/interface.rst``, and the outline, grid and
 trees in ``doc/floorplan.rst``.
 
-The figures below come from the routed top of run top-r16 with the tile of
-run tile-r23, and each one names its run. top-r16 is the release run, one
-clean ``make -j 2 signoff`` at commit a26395f with ``THREADS`` = 7
-(runs/top-r16.rst). The sign-off inside that run ended SIGNOFF PASS at both
-levels, with 30 checks passed at the top. The release sign-off of the same
-databases (``signoff run --release`` at commit 63502ce) passed with 31
-checks at the top, lock included, and gave the same figures
-(runs/top-signoff.txt).
+The figures below are those of release 1.1, the routed top of run top-r18
+with the tile of tile-r25, and each one names its run (runs/top-r18.rst).
+Both levels passed ``signoff run --release`` on those databases
+(runs/top-signoff.txt, runs/tile-signoff.txt). Release 1.1 changed the
+top's clock tree and closure, not its outline, pins or abstract, so the
+pin table and the edge clearances below still hold, and the clock
+insertion and timing figures are new.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - top-r16
+     - top-r16 (1.0)
+     - top-r18 (1.1)
    * - Setup at SS, functional
      - +9.3 ps
+     - +25.2 ps
    * - Hold at FF (at SS)
      - +4.7 ps (+21.8 ps)
+     - +13.6 ps (+32.1 ps)
    * - Setup at SS, shift
      - +6,534 ps
+     - +6,545 ps
    * - Clock slew at TT (limit 60 ps)
      - 29.2 ps
+     - 23.1 ps
    * - Port skew of ``clk`` (limit 55.6 ps, 5% of the period)
      - 31.7 ps at FF
+     - 13.1 ps
    * - Placed cells, SLVT cells among them
      - 61,542, 1,397
+     - 62,005, 1,558
 
-Hold is thin, and flat timing of top-r16 reads +2.9 ps at FF (What was not
+Flat timing of top-r18 with all twelve tiles reads +25.2 ps setup at SS
+and +7.6 ps hold at FF, the latter inside every tile (What was not
 checked).
-
-Release 1.1 is not cut (doc/release.rst), so these figures stay those of
-release 1.0. Its run top-r17, on the planned ``clk`` tree, moves the clock
-insertion: the mean of early and late arrival at SS and FF is 379.9 and
-240.4 ps at the ADC port registers, 393.0 and 248.9 ps at the decision
-registers, 390.3 and 247.0 ps over all 3,412 ``clk`` registers, and 114.6
-and 63.8 ps over the ``cfg_clk`` registers (``make integration-figures``
-on top-r17's final database). The chip's tree must take its figures from
-the release that is delivered.
 
 Placement and neighbours
 ------------------------
@@ -77,7 +75,7 @@ The port budgets (ADC input 390 ps, decision output 500 ps, configuration
 1.25 ns in and out) are timed from the mean clock arrival at the top's own
 registers. The SDC takes the register nearest that mean as the reference of
 every port delay, and sign-off holds each port register within 55.6 ps of
-the mean (31.6 ps at SS and 31.7 ps at FF in top-r16). The chip's tree
+the mean (13.1 ps in top-r18, 31.7 ps in top-r16). The chip's tree
 must therefore clock the ADC's launching registers and the decision
 receiver at the mean insertion delay of all the top's ``clk`` registers
 (first row of the table) after it clocks our ``clk`` pin, and the
@@ -93,71 +91,68 @@ port registers themselves sit about the mean.
 
    * - Clock pins
      - Pins
-     - SS mean, top-r16 (ps)
+     - SS mean, top-r18 (ps)
      - SS min to max (spread)
-     - FF mean, top-r16 (ps)
+     - FF mean, top-r18 (ps)
      - FF min to max (spread)
    * - ``clk``, all registers of the top
      - 3,412
-     - 438.9
-     - 370.0 to 502.2 (132.2)
-     - 287.4
-     - 232.2 to 341.1 (109.0)
+     - 401.8
+     - 383.9 to 437.6 (53.7)
+     - 252.9
+     - 241.4 to 274.1 (32.7)
    * - ``clk``, ADC input registers
      - 96
-     - 461.6
-     - 448.1 to 470.5 (22.5)
-     - 311.5
-     - 300.4 to 319.2 (18.8)
+     - 396.2
+     - 393.3 to 399.7 (6.4)
+     - 249.5
+     - 247.8 to 251.6 (3.9)
    * - ``clk``, decision output registers
      - 41
-     - 417.5
-     - 412.0 to 431.1 (19.1)
-     - 276.9
-     - 272.3 to 288.6 (16.3)
+     - 392.7
+     - 392.1 to 394.0 (1.9)
+     - 246.9
+     - 246.5 to 247.8 (1.3)
    * - ``clk``, the tiles' ``clk`` pins
      - 12
-     - 321.4
-     - 303.3 to 342.1 (38.8)
-     - 213.6
-     - 196.5 to 233.8 (37.3)
+     - 303.9
+     - 280.3 to 340.6 (60.3)
+     - 194.0
+     - 172.7 to 227.7 (54.9)
    * - ``cfg_clk``, configuration port registers
      - 95
-     - 128.9
-     - 126.6 to 131.0 (4.4)
-     - 70.8
-     - 68.5 to 73.1 (4.6)
+     - 129.1
+     - 127.2 to 132.0 (4.8)
+     - 70.0
+     - 68.6 to 72.4 (3.8)
 
-All 130 ``cfg_clk`` registers have a mean of 128.6 ps at SS and 70.5 ps at
-FF in top-r16, so for ``cfg_clk`` the reference and the port registers
-agree within 0.3 ps. The spread of the spine's ``clk`` registers is timed
+All 130 ``cfg_clk`` registers have a mean of 129.3 ps at SS and 70.2 ps at
+FF in top-r18, so for ``cfg_clk`` the reference and the port registers
+agree within 0.2 ps. The spread of the spine's ``clk`` registers is timed
 inside the block and does not reach the ports. The tiles' pins sit
 earlier than the spine's registers because each tile adds its own tree.
 
-The mean ``clk`` insertion of top-r16 is 28 ps later at SS than that of
-top-r15, and the spread of the spine 20 ps wider. The two runs' trees
-agreed within 1.8 ps before routing, and the routed trunk's wires came out
-slower (runs/top-r16.rst, Where the rebuild departs from top-r15). A new
-route of the top can therefore move these figures, so the chip's tree must
-be set from the figures of the run that is delivered.
+Release 1.1's planned tree moved the mean ``clk`` insertion from 438.9 ps
+(top-r16) to 401.8 ps at SS and from 287.4 to 252.9 ps at FF, and the ADC
+port registers from 461.6 to 396.2 ps at SS. top-r17, on the same tree
+with a different placement, read 390.3 ps for all registers and 379.9 ps
+at the ADC registers. A new route of the top can therefore move these
+figures, so the chip's tree must be set from the figures of the release
+that is delivered.
 
 ``make integration-figures`` writes these figures to
 ``build/handoff/integration`` (``clock_ss.txt``, ``clock_ff.txt``) from
 ``flow/top/integration_figures.tcl``, one OpenROAD session for each corner
 with that corner's SPEF alone. It fails on an empty group or a clock pin
-without an arrival. On top-r16 the two sessions ran on one thread each
-(``THREADS=1``) and took about 166 s together, by the times of their log
-and output files. The groups agree to 0.1 ps with the final stage's own
-report (``build/top/reports/6_final_arrivals.txt``, which keeps the port
-registers apart from the rest of the spine), and the means of all
-registers with sign-off's mean arrivals of 438.9 and 287.4 ps (``clk``)
-and 128.6 and 70.5 ps (``cfg_clk``).
+without an arrival. On top-r18 the two sessions ran on one thread each
+(``THREADS=1``).
 
 Pins
 ----
 
 The pin table comes from the final database, from which the abstract is
-written. On top-r16 we compared all 236 signal pins of the final DEF
+written. The pin table of top-r18 (``pins.txt``) gives the positions of
+the table below. On top-r16 we compared all 236 signal pins of the final DEF
 (``build/top/6_final.def``) with the abstract in ``build/handoff`` by layer
 and centre, and they matched. Positions are pin centres, as y from the
 south edge on the west and east edges and as x from the west edge on the
@@ -282,12 +277,13 @@ drawn to it. The per-layer figures are in ``pins.txt``.
 Power
 -----
 
-Sign-off's power check of top-r16 reads 87.1 mW at TT on the activity of
+Sign-off's power check of top-r18 reads 86.7 mW at TT on the activity of
 the bench's workload run, with ``clk`` at 1.111 ns and ``cfg_clk`` at
-2.5 ns. The twelve tiles take 66.4 mW of it, each counted with the 5.54 mW
-of its own sign-off (tile-r23), and the top's own cells 20.7 mW. At 0.70 V,
-the supply to which sign-off refers its drop (10.8 mV is 1.54%), the block
-draws about 124 mA, 7.9 mA of it in each tile.
+2.5 ns (87.1 mW in top-r16). The twelve tiles take 66.4 mW of it, each
+counted with the 5.54 mW of its own sign-off (tile-r25), and the top's own
+cells 20.3 mW, of which the clock network takes 2.87 mW. At 0.70 V, the
+supply to which sign-off refers its drop, the block draws about 124 mA,
+7.9 mA of it in each tile.
 
 The chip feeds the mesh through bumps on M9, which sign-off takes as ideal
 sources:
@@ -315,12 +311,12 @@ each level, wherever they lie.
      - 2%
      - 1.49% (10.4 mV)
      - 1.54% (10.8 mV)
-     - top-r16 sign-off
+     - top-r18 sign-off (top-r16: the same)
    * - Tile, from its M5 straps to its cells
      - 1%
      - 0.08% (0.56 mV)
      - 0.08% (0.58 mV)
-     - tile-r23 sign-off
+     - tile-r25 sign-off
    * - Both
      - 3%
      - 1.57%
@@ -396,7 +392,7 @@ high.
    * - Chain
      - Clock
      - Order from ``scan_in``
-     - Flops, top-r16
+     - Flops, top-r18
    * - 2c, c = 0 to 5
      - ``clk``
      - chain 0 of ``u_tile_c``, chain 0 of ``u_tile_(c+6)``, the top's
@@ -415,8 +411,9 @@ high.
 Inside each tile, chain 0 holds 688 flops and chain 1 holds 687
 (tile-r23, from the tile's scan flush inside ``make signoff``). The slices
 cut the top's ``clk`` flops into twelve of equal count from west to east,
-284 in each (top-r16). All 13 chains were flushed on the final netlist of
-top-r16 with the routed tile of tile-r23 inside (runs/scan-top.txt).
+284 in each. All 13 chains were flushed on the final netlist of top-r18
+with the routed tile of tile-r25 inside (runs/scan-top.txt), with the same
+counts as in top-r16.
 
 Modes
 -----
@@ -484,15 +481,15 @@ so the chip's timing adds its own drivers once.
 What was not checked
 --------------------
 
-- The equivalence checks in the sign-off of top-r16 and tile-r23 compared
+- The equivalence checks in the sign-off of top-r18 and tile-r25 compared
   with ``scan_en`` low only, and left out the scan outputs (13 at the top,
   2 in the tile). Shifting rests on the scan flush, a two-state simulation
   without delays.
-- In top-r16, 109 of the 16,192 compare points of the RTL check rest on
+- In top-r18, 110 of the 16,192 compare points of the RTL check rest on
   20,000 random cycles instead of a proof (``u_lms.esq14[10]`` and others).
-- DRC ran on 140 of the top's 697 windows (top-r16) and on 36 of the tile's
-  49 windows (tile-r23). Markers in rules that stock blocks break too were
-  not judged (112,320 in 16 rules at the top, 17,365 in 8 in the tile).
+- DRC ran on 140 of the top's 697 windows (top-r18) and on 36 of the tile's
+  49 windows (tile-r25). Markers in rules that stock blocks break too were
+  not judged (114,317 in 16 rules at the top, 17,365 in 8 rules in the tile).
 - ASAP7 has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and at the top the tiles were traced to their pins
   only. The kit has no antenna rules.
@@ -500,11 +497,13 @@ What was not checked
   clearances given above.
 - One set of RC rules serves the slow and the fast corner.
 - Sign-off timed the top with the tile's Liberty views. Flat timing with the
-  tiles' netlists and SPEF is the project's own check (top-r16: +9.3 ps
-  setup at SS, +2.9 ps hold at FF, runs/flat-timing.txt).
+  tiles' netlists and SPEF is the project's own check (top-r18: +25.2 ps
+  setup at SS, +7.6 ps hold at FF inside every tile, no pin over its slew
+  limit, runs/flat-timing.txt). The hold figure is under release 1.1's
+  target of +10 ps and is the tile's own path, which the top cannot move.
 - ``scan_en`` is a constant in both modes, so its change between shift and
   capture is not timed.
-- The crossing check of top-r16 read the structure only. Gray coding, pulse
+- The crossing check of top-r18 read the structure only. Gray coding, pulse
   widths and the stability of held data are left to the bench, and the
   shift mode was not searched.
 - The IR drop is static. Power comes from an activity without cell delays,

@@ -4,13 +4,21 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is not cut. It was to replace the top's ``clk`` tree with a
-planned one and close the top again with margin at both corners, with the
-RTL, outlines, pins, the tile and its committed views unchanged. Its clean
-run (tile-r24, top-r17; runs/top-r17.rst) built both levels to GDS and
-passed sign-off's own checks, but the project's flat timing of the top
-fails setup at SS, so ``signoff run --release`` was not run and release
-1.0 below stays the one delivered.
+Release 1.1 replaces the top's ``clk`` tree with a planned one and closes
+the top again with margin at both corners. The RTL, outlines, pins, the
+tile and its committed views are those of release 1.0, so integration
+gets new timing figures and no new abstract.
+
+Its figures come from run top-r18 (runs/top-r18.rst): ``make top-final``
+at ``THREADS`` = 7 in a new clone with an empty top build, started at
+commit 60807d0 and restarted in its folder at 4ef7610, c156a8d and
+df1cdb1, each time for a defect that a trial or the run had just shown.
+The tile's build of tile-r24 was copied in, since no tile input had
+changed (tile-r25 is that build). Both levels passed ``signoff run
+--release`` on those databases at commit df1cdb1 (runs/tile-signoff.txt,
+runs/top-signoff.txt). A repeat of the top's stages from top-r18's tree
+database, in a folder of its own, wrote byte-identical databases from the
+global route to the final database.
 
 What changed against 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,10 +30,17 @@ What changed against 1.0
   (doc/floorplan.rst, Clock tree).
 - The global route's setup repair removes no buffer, which had raised
   GRT-0229; the rule no longer comes off any net.
-- Ports are buffered in the tree stage; each ECO round routes the whole
-  top again from its guides and stops on any router marker; the Vt swaps
-  give back the swaps that took hold under 14 ps.
-- The scan flush and the four-state run model every clock-gate size.
+- The top's SDC holds every pin to 320 ps of slew, the tiles' input pins
+  and the ports among them. Release 1.1's first run, top-r17, failed flat
+  timing by 82.8 ps on nets that reached ``u_tile_11`` with 1.6 ns of slew.
+- Ports are buffered in the tree stage. Each ECO round repairs slew with
+  a 30% margin, routes the whole top again from its guides and stops on
+  any router marker. A slew split stage after the rounds buffers the nets
+  that the extraction still reads over 224 ps. The Vt swaps leave
+  registers in LVT, take paths into a tile to 55 ps, and give back the
+  swaps that took hold under 14 ps.
+- Flat timing also judges every pin's slew limit. The scan flush and the
+  four-state run model every clock-gate size.
 
 Both releases side by side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -35,48 +50,54 @@ Both releases side by side
 
    * - Figure
      - 1.0 (top-r16, commit a26395f)
-     - 1.1 run (top-r17, commits c525dd0 to e39c495)
+     - 1.1 (top-r18, commit df1cdb1)
    * - Spread of the spine's ``clk`` registers at SS (``make clock-reading``)
      - 132.2 ps
-     - 43.5 ps
+     - 56.4 ps
    * - Setup at SS, sign-off
      - +9.3 ps
-     - +25.0 ps
+     - +25.2 ps
    * - Hold at FF, sign-off
      - +4.7 ps
-     - +12.9 ps
+     - +13.6 ps
    * - Setup at SS, flat timing
      - +9.3 ps
-     - -82.8 ps (three nets into ``u_tile_11``, fails)
+     - +25.2 ps
    * - Hold at FF, flat timing
      - +2.9 ps (a top path)
-     - +7.6 ps (inside the tiles, tile-r23's own path); +12.5 ps into a tile
+     - +7.6 ps (inside the tiles, the tile's own path); +11.0 ps into a tile
    * - Global-route overflow
      - 0
      - 0
    * - Static IR drop
      - 1.54%
-     - 1.54%
+     - 1.54% (10.8 mV)
    * - SLVT share of the top's cells
      - 2.3%
-     - 1.8% (1,076 of 61,345)
+     - 2.5% (1,558 of 62,005)
    * - Power at the workload
      - 87.1 mW
-     - 86.3 mW
+     - 86.7 mW
    * - Clock network's share of power
      - not measured at the top (its databases are gone)
-     - 2.80 mW: 14.1% of the top's own cells, 3.2% of the block; tile 12.0% in both
+     - 2.87 mW: 14.1% of the top's own cells, 3.3% of the block; tile 12.0% in both
    * - Sign-off verdict
      - SIGNOFF PASS with ``--release``
-     - SIGNOFF PASS (30 checks), ``--record``; ``--release`` not run
+     - SIGNOFF PASS with ``--release`` (tile 29 checks, top 31)
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- ``signoff run --release`` and ``make handoff`` on 1.1, since flat
-  timing failed first.
+- The tile was not rebuilt in this run. Its databases are tile-r24's,
+  whose views sign-off rebuilt and found equal to the committed ones.
+- ``make -j 2 signoff`` did not run as one command. Its parts ran one by
+  one on the same databases: ``make top-final``, both sign-off runs,
+  ``make flat-timing``, ``scan-top``, ``xcheck-netlist``, ``check-final``
+  and ``handoff``. ``scan-tile`` was not run again on the unchanged tile.
 - Sign-off, flat timing and the scan flush on the repeat, whose databases
-  are byte-identical to top-r17's.
+  are byte-identical to top-r18's.
+- Hold at FF in flat timing misses the target of +10 ps inside the tiles
+  (+7.6 ps), which only a new tile can change.
 
 
 Release 1.0

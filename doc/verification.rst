@@ -50,6 +50,10 @@ formal proofs.
      - ``make scan-tile``, ``make scan-top-placed``, ``make scan-top``
      - Yosys, Verilator
      - no
+   * - Flat timing of the top with all twelve tiles: setup, hold and every pin's slew limit
+     - ``make flat-timing``; its slew verdict failed on top-r17's final netlists (20 pins over 320 ps at SS)
+     - OpenSTA
+     - no
    * - Clock buffers without a sink
      - every tree and final stage; ``make check-clock-sinks`` plants one
      - OpenROAD

@@ -75,3 +75,14 @@ top-r17,top,eco_round2,fdfc635,11.3,0.0,14.0,,0,,
 top-r17,top,vt_swap_first,fdfc635,25.0,0.0,9.9,,,,
 top-r17,top,final,e39c495,25.0,0.0,12.9,,0,,
 top-r17,top,signoff,e39c495,25.0,0.0,12.9,0,0,61345,7252.7
+top-r18,top,place,60807d0,5.9,0.0,5.0,,,,
+top-r18,top,cts,60807d0,5.0,0.0,12.0,,,,
+top-r18,top,global_route,60807d0,20.3,0.0,14.0,0,,,
+top-r18,top,detail_route,60807d0,-22.3,-291.9,4.2,,0,,
+top-r18,top,eco_round1,4ef7610,-31.4,-143.4,12.5,,0,,
+top-r18,top,eco_round2,4ef7610,-23.1,-44.3,13.6,,0,,
+top-r18,top,vt_swap_before_split,4ef7610,25.1,0.0,13.6,,,,
+top-r18,top,slew_split,c156a8d,4.0,0.0,13.6,,0,,
+top-r18,top,final,df1cdb1,25.2,0.0,13.6,,0,,
+top-r18,top,signoff,df1cdb1,25.2,0.0,13.6,0,0,62005,7370.0
+tile-r25,tile,signoff,df1cdb1,156.2,0.0,7.6,0,0,16591,2219.7

@@ -9,78 +9,70 @@ one-tap decision-feedback slicer resolved across the 12 phases in one cycle.
 Twelve hardened tiles (`rxeq_tile`), one per symbol phase, sit in two rows
 along a spine of top logic (`rxeq_top`).
 
-![Plan of the routed top: tiles with their pin edges, spine groups, clock tree and ports (top-r16)](runs/top_plan.png)
+![Plan of the routed top: tiles with their pin edges, spine groups, clock tree and ports (top-r18)](runs/top_plan.png)
 
-**Status: signed off.** One `make -j 2 signoff` from a clean clone (commit
-a26395f, tile-r23 and top-r16) built both levels to GDS and gave
-`SIGNOFF PASS` on `rxeq_tile` and on `rxeq_top`, and the scan flush, flat
-timing, floorplan and register-stage checks, the four-state run on the
-netlists and the hand-off views all passed on the same databases. Release
-1.0 is cut from that run: `signoff run --release` passes on both levels
-with nothing open (doc/release.rst). `signoff/pending` is empty. The RTL and
-both outlines are frozen (doc/verification.rst, RTL freeze, and
-doc/floorplan.rst).
+**Status: release 1.1 signed off.** Release 1.1 replaces the top's `clk`
+tree with a planned one: a port line, a four-level binary trunk along the
+spine with matched segments and the non-default rule `clk_trunk` (0.160 um
+wires, bar vias, M6 and M7) from the tree to the final database, 16 taps,
+branches and leaves of 8 registers, and clock gates balanced by trunk
+level (doc/floorplan.rst, Clock tree). It is cut from run top-r18 with the
+tile of tile-r25 (runs/top-r18.rst). Both levels pass `signoff run
+--release` with nothing open, and the project's scan flush, flat timing,
+floorplan and register-stage checks and the four-state run on the
+netlists pass on the same databases. The run gives
 
-Open, with the margin they leave (doc/floorplan.rst, Timing margin):
-
-- Hold at FF is thin: +4.7 ps in sign-off, +2.9 ps in flat timing.
-- The spine's `clk` registers spread over 132 ps at SS, which sets most of
-  the setup paths that the ECO met.
-
-**Release 1.1 is not cut.** It replaces the top's `clk` tree with a
-planned one: a port line, a four-level binary trunk along the spine with
-matched segments and the non-default rule `clk_trunk` (0.160 um wires, bar
-vias, M6 and M7) from the tree to the final database, 16 taps, branches and
-leaves of 8 registers, and clock gates balanced by trunk level
-(doc/floorplan.rst, Clock tree). Its clean run, tile-r24 and top-r17 (one
-`make -j 2 signoff` in a fresh clone, restarted twice in its folder at
-commits fdfc635 and e39c495 for two defects that it showed; runs/top-r17.rst),
-gives:
-
-- the spine's `clk` registers over 43.5 ps at SS (397.8 to 441.3 ps,
-  `make clock-reading`), against 132.2 ps in top-r16 and a target of 60 ps;
-- `SIGNOFF PASS` on both levels in `--record` runs (top: 30 checks, lock
-  included), with +25.0 ps setup at SS and +12.9 ps hold at FF at the top
-  (targets +20 and +10 ps), 1.54% IR drop, 1.8% SLVT and 86.3 mW, of which
-  the top's clock network takes 2.80 mW;
+- the spine's `clk` registers over 56.4 ps (410.1 to 466.5 ps) at SS (`make
+  clock-reading`), against 132.2 ps in release 1.0 and a target of 60 ps;
+- +25.2 ps setup at SS and +13.6 ps hold at FF at the top in sign-off,
+  and +25.2 ps setup at SS and +7.6 ps hold at FF in flat timing with all
+  twelve tiles (targets +20 and +10 ps);
+- a slew limit of 320 ps on every pin of the top, the tiles' input pins
+  among them, held from the placement repair to sign-off, and a last
+  routing stage that splits the nets that the extraction still reads
+  slow. Release 1.1's first run, top-r17, failed flat timing by 82.8 ps on
+  nets that reached a tile with 1.6 ns of slew, which the tile's view
+  does not limit;
 - no global-route overflow, no router marker, the trunk rule kept to the
-  final database, 13 chains flushed, the four-state run and the floorplan
-  checks passing, and a repeat from the tree database that wrote
-  byte-identical databases to the end;
-- **flat timing failing setup at SS by 82.8 ps** on three nets into
-  `u_tile_11` that run 341 um from the ADC end of the spine with no
-  repeater (1.6 ns of slew at the tile's pin). The timing in the flow and
-  in sign-off reads the tile's view, which has no slew limit on its pins,
-  and put the same path at +260.7 ps. The flow needs a slew limit at the
-  tiles' pins: in a trial, one more ECO round with a 320 ps limit buffered
-  25 nets and flat timing read +26.4 ps at SS (not signed off; that flow
-  change is the next step).
+  final database, and a repeat of the top's stages from the tree database
+  that wrote byte-identical databases to the end.
 
-`signoff run --release` was not run on 1.1, and the release figures below
-are still those of 1.0.
+Open, with the figure and what limits it:
+
+- Hold at FF in flat timing is +7.6 ps, under the target of +10 ps. The
+  path lies inside every tile (`u_error.es13[1]` to `u_slicer.cand8[1]`
+  `SI`), where the tile's own sign-off reads the same +7.6 ps. Release 1.1
+  keeps the tile and its views as released, so no change at the top can
+  move it. Paths that cross a tile's edge keep +11.0 ps into a tile and
+  +18.5 ps out of one.
+
+Release 1.0 (tile-r23, top-r16) stays described in doc/release.rst. The
+RTL and both outlines are frozen (doc/verification.rst, RTL freeze, and
+doc/floorplan.rst). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are those of the release run: tile-r23 and top-r16, built at
-commit a26395f, signed off with `--release` at commit 63502ce.
+Figures are those of release 1.1: tile-r25 (tile-r24's build, the flow of
+tile-r23 unchanged) and top-r18, signed off with `--release` at commit
+df1cdb1. Release 1.0's are in doc/release.rst.
 
-| Item | Target | Tile (tile-r23) | Top (top-r16) |
+| Item | Target | Tile (tile-r25) | Top (top-r18) |
 |---|---|---|---|
-| Compute clock `clk` | 900 MHz (1,111 ps) at SS with 5% OCV, 30 ps setup uncertainty | +156.2 ps setup at SS | +9.3 ps at SS in sign-off and in flat timing |
-| Hold | 8 ps uncertainty, at FF | +7.6 ps | +4.7 ps at FF in sign-off, +2.9 ps in flat timing |
+| Compute clock `clk` | 900 MHz (1,111 ps) at SS with 5% OCV, 30 ps setup uncertainty | +156.2 ps setup at SS | +25.2 ps at SS in sign-off and in flat timing |
+| Hold | 8 ps uncertainty, at FF | +7.6 ps | +13.6 ps at FF in sign-off, +7.6 ps in flat timing (inside the tiles) |
 | Fabric clock `cfg_clk` | 400 MHz, asynchronous | none in the tile | timed with the top above |
-| Scan shift | 100 MHz | +3,713 ps setup, +7.6 ps hold in shift mode; 2 chains flushed | +6,534 ps setup, +4.7 ps hold in shift mode; 13 chains flushed |
+| Scan shift | 100 MHz | +3,713 ps setup, +7.6 ps hold in shift mode; 2 chains flushed | +6,545 ps setup, +13.6 ps hold in shift mode; 13 chains flushed |
 | Throughput | 12 decisions a cycle | bench `symbols_per_cycle` 12 | same bench |
 | Latency | at most 14 cycles ADC to decision | bench `latency_cycles` 13 | same bench |
-| Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | met; port skew 31.7 ps against sign-off's 55.6 ps |
-| Vt mix | SLVT at most 25% of cells | 0.2% | 2.3% of the top's own cells (1,397 of 61,542) |
+| Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | met; port skew 13.1 ps against sign-off's 55.6 ps |
+| Vt mix | SLVT at most 25% of cells | 0.2% | 2.5% of the top's own cells (1,558 of 62,005) |
 | Tile utilization | 62%, near-square outline frozen | 62.8% routed, 61.668 x 61.560 um (3,796.3 um2) | |
 | Channels | at most 10 um | | 6.156 um, spine 42.12 um, die 400.788 x 169.560 um (67,957.6 um2) |
 | Global-route overflow | zero in spine and channels | 0 | 0 on every layer in the spine, channels and over the tiles |
-| Static IR drop | 3% a rail (2% at the top, 1% in the tile) | 0.08% | 1.54% (10.8 mV) |
-| Power | | 5.54 mW | 87.1 mW, 66.4 mW of it in the tiles |
-| Clock | slew and port skew by sign-off | 40.9 ps slew at TT, 25.4 ps skew | 29.2 ps slew at TT, `clk` insertion 438.9 ps at SS (mean of the spine's registers) |
-| Size | twice the corrected plan: 32,000 cells a tile, 104,000 at the top | 15,324 logic cells (15,822 synthesized), 16,591 placed | 51,743 logic cells, 61,542 placed |
+| Static IR drop | 3% a rail (2% at the top, 1% in the tile) | 0.08% | 1.54% (10.8 mV) on VSS, 1.49% on VDD |
+| Power | | 5.54 mW | 86.7 mW, 66.4 mW of it in the tiles; clock network 2.87 mW |
+| Clock | slew and port skew by sign-off; spine spread at most 60 ps at SS | 40.9 ps slew at TT, 25.4 ps skew | 23.1 ps slew at TT, `clk` insertion 401.8 ps at SS (mean of the spine's registers), spread 56.4 ps |
+| Size | twice the corrected plan: 32,000 cells a tile, 104,000 at the top | 15,324 logic cells (15,822 synthesized), 16,591 placed | 51,743 logic cells, 62,005 placed |
 
 The first estimates of the plan were 24,000 cells a tile and 17,000 for the
 top. The size plan was corrected to the measured design (doc/spec.rst,
@@ -93,9 +85,11 @@ The machine's `signoff` command is the project's sign-off, and only its
 runs it on the tile, then on the top, with the project's own checks beside
 it: the scan flush of both levels, flat timing of the top with all twelve
 tiles, the floorplan and register-stage checks on the final databases, the
-four-state run on the netlists, and the hand-off views. Excerpts of both
-release runs are in runs/tile-signoff.txt and runs/top-signoff.txt, and the
-run records in runs/tile-r23.rst and runs/top-r16.rst.
+four-state run on the netlists, and the hand-off views. Flat timing also
+judges every pin's slew limit, which the tiles' views do not carry.
+Excerpts of both release runs are in runs/tile-signoff.txt and
+runs/top-signoff.txt, and the run records in runs/tile-r23.rst and
+runs/top-r18.rst.
 
 ## Tools
 
@@ -114,7 +108,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run, the clock-sink, clock-arrival and router-marker self-tests and the RTL freeze check (24 minutes in a fresh clone with an empty HOME and the system's Python, commit f87171b, beside a routing run) |
+| `make test` | what CI runs (`.ci/run`): `signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants`, the tile and top flows through global placement with their fatal checks, `signoff run --early` on both levels, the floorplan and scan check, the register-stage proof, the four-state run, the clock-sink, clock-arrival and router-marker self-tests and the RTL freeze check (22 minutes in a fresh clone with an empty HOME and the system's Python, commit df1cdb1, beside the top's release sign-off run) |
 | `make` | synthesis, floorplan, power grid, scan and placement of both levels |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; `make top-eco` stops at the top's ECO stage on the routed database |
 | `make -j 2 signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing`, the floorplan and register-stage checks on the final databases (`check-final`), the four-state run on the netlists (`xcheck-netlist`) and `handoff`; two jobs of 7 threads (`THREADS`, pinned in the Makefile) |
@@ -133,9 +127,9 @@ The project needs these installed tools:
 `build/` holds every result. Each stage writes its own database and runs
 again when the content of its inputs changes.
 
-Results repeat exactly at one thread count from one database: top-r17's
-stages from its tree to the final database, run twice, wrote
-byte-identical databases. Two clones in different folders do not: the
+Results repeat exactly at one thread count from one database: the
+stages of top-r17 and of top-r18 from the tree to the final database, each
+run twice, wrote byte-identical databases. Two clones in different folders do not: the
 databases keep the RTL's source paths, and from the placement repair on
 the top's cells land differently (94 cells in the case measured;
 runs/top-c1.rst, Placement in two clones). Compare runs from the same
