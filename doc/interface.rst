@@ -126,7 +126,8 @@ resets, which are asynchronous on assertion.
 A transfer on either stream takes place on a rising ``cfg_clk`` edge at
 which valid and ready are both high. ``cfg_in_ready`` may depend on nothing
 but registers, and the response side holds ``cfg_out_data`` stable while
-``cfg_out_valid`` is high and ``cfg_out_ready`` is low.
+``cfg_out_valid`` is high and ``cfg_out_ready`` is low. A word that has not
+been taken may be changed or withdrawn.
 
 Sample and decision format
 --------------------------
@@ -260,8 +261,15 @@ Response header:
 
 The engine holds one request at a time. After it has taken a header (and
 the data word of a write) it keeps ``cfg_in_ready`` low until the last word
-of the response has been taken. A response can wait any number of cycles on
-``cfg_out_ready``.
+of the response has been taken. A bad header is answered like a request:
+``cfg_in_ready`` stays low until its response has been taken. The engine
+waits any number of cycles for the data word of a write, and a response can
+wait any number of cycles on ``cfg_out_ready``.
+
+At the rated clocks the response header is offered by the fourth
+``cfg_clk`` edge after the edge that takes the request's last word, and
+``cfg_in_ready`` is high again by the second ``cfg_clk`` edge after the edge
+that takes the response's last word, when no reset intervenes.
 
 Registers
 ---------
@@ -390,14 +398,17 @@ sign-extended to 32 bits.
 - FFE freeze, DFE freeze, canceller freeze: the group's integrators or
   weights hold their values
 - notch freeze: the notch coefficient and the NCO offset hold their values.
-  The notch pulls in a tone within about 28 MHz of the coarse word (see the
-  specification)
+  The notch pulls in a tone within about 28 MHz of ``NCO_FREQ``
+  (``NCO_COARSE`` + ``NCO_OFFSET``) that lies at least about 25 MHz from 0
+  and from 5400 MHz (see the specification). The NCO words 0 and 0x800000
+  hold the notch where it stands
 - NCO override: the NCO runs at ``NCO_COARSE`` alone, and the notch
   coefficient and NCO offset hold their values
 
 After reset the FFE, DFE and notch adapt and the canceller is disabled.
-Software sets the coarse NCO word near the interferer and then enables the
-canceller.
+Software sets ``NCO_COARSE`` so that ``NCO_COARSE`` + ``NCO_OFFSET`` lies
+near the interferer and then enables the canceller. ``NCO_OFFSET`` is 0
+after ``rst_n``.
 
 A read of ``FFE_COEF[k]``, ``DFE_TAP`` or a weight returns the value that
 the tiles are being sent (the integrator's top 10 bits, or the weight's top
@@ -458,12 +469,16 @@ block, two edges of its own clock after the pin rises.
      - 8 ``cfg_clk`` cycles, with ``clk`` running
      - the packet engine, the ``cfg_clk`` side of the crossing
 
-The minimum lengths are set by the crossing. 16 ``clk`` cycles are 17.8 ns,
-long enough for the ``clk`` domain's reset state to reach the ``cfg_clk``
-domain (three ``cfg_clk`` edges, 7.5 ns) while the reset still lasts, so
-``cfg_in_ready`` is seen low. 8 ``cfg_clk`` cycles are 20 ns, long enough
-for a request that the reset cut off to be seen or missed by the ``clk``
-domain and for its acknowledge to return low (about 13 ns).
+In functional mode both clocks run at their rated frequencies, for which
+the minimum lengths are derived from the crossing. 16 ``clk`` cycles are
+17.8 ns, long enough for the ``clk`` domain's reset state to reach the
+``cfg_clk`` domain (three ``cfg_clk`` edges, 7.5 ns) while the reset still
+lasts, so ``cfg_in_ready`` is seen low. 8 ``cfg_clk`` cycles are 20 ns,
+long enough for a request that the reset cut off to be seen or missed by
+the ``clk`` domain and for its acknowledge to return low (about 13 ns).
+
+Edge counts through a synchronizer assume that no flop goes metastable.
+Each synchronizer can add one edge.
 
 A reset of one domain alone does the following.
 

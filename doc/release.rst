@@ -142,8 +142,8 @@ Contents
    * - Netlists and SPEF of both levels
      - ``build/handoff/rxeq_top.v``, ``.spef``; ``build/handoff/tile/``
      - ``make handoff``
-   * - SDC (functional mode; shift and capture in ``constraints/``)
-     - ``build/handoff/rxeq_top.sdc``, ``constraints/``
+   * - Top SDC, functional mode (the shift mode's is in ``constraints/``)
+     - ``build/handoff/rxeq_top.sdc``
      - ``make handoff``
    * - Clock insertion and pin table
      - ``build/handoff/integration/``

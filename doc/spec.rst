@@ -326,8 +326,17 @@ integrates it, so the loop is second order and settles with the NCO on the
 tone. The sign of W tells a tone above the NCO from one below, which a real
 notch on the error alone could not.
 
-The coarse word must lie within about 28 MHz of the tone, because the
-decimated stream cannot tell which 56.25 MHz zone the tone lies in.
+``NCO_FREQ`` (coarse + offset) must lie within about 28 MHz of the tone,
+because the decimated stream cannot tell which 56.25 MHz zone the tone lies
+in. The offset is 0 after reset. The pull-in holds for tones at least about
+25 MHz from 0 and from 5400 MHz. Nearer to either, the tone's image at the
+negative frequency falls in the same zone and the notch can settle between
+the two. At an NCO word of 0 or 0x800000 the NCO's sine and cosine stand
+in a fixed ratio at every lane, so c takes the sign of W, W returns to zero
+and the NCO word holds where it stands.
+
+With no tone, W and the offset wander and the NCO can leave the pull-in
+range. Notch freeze holds them.
 
 Error-power monitor
 ~~~~~~~~~~~~~~~~~~~

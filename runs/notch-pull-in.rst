@@ -1,0 +1,167 @@
+Notch pull-in and bring-up order
+================================
+
+The interface and specification said that the notch pulls in a tone within
+about 28 MHz of the coarse word. That holds for the first aim from reset
+only, and not for tones near 0 or 5400 MHz. We measured the band on the
+reference model (``model/rxeq_model.py``) at commit 635cd22 and corrected
+the notch-freeze field of ``CONTROL``, the Notch section of the
+specification and step 4 of the integration notes' bring-up. No RTL,
+constraint, flow or test changed.
+
+Input
+-----
+
+Each run steps the model through the cases module's ``run`` with PAM4
+symbols (level +1 at 20 LSB) through the symbol-spaced channel 0.1, 1.0,
+0.3, Gaussian noise of 0.7 LSB rms (seed as listed, tone phase 0.3 rad) and
+a tone of 20 LSB. Both resets are applied for 20 cycles. ``LEVEL`` = 20 and
+the thresholds -40, 0 and 40 are written first. After 15,000 cycles of FFE
+and DFE adaptation ``NCO_COARSE`` is written, then ``CONTROL`` = 0x010. Each
+run lasts 60,000 cycles. A run locks when ``NCO_FREQ`` at the end lies
+within 0.06 MHz of the tone and no decision of the last 10,000 cycles is
+wrong. Locked runs read ``ERROR_POWER`` 12 to 45 in their last five
+readings. No sample clipped. 120 runs were made. The study
+script was kept outside the repository.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tone
+     - ``NCO_COARSE``
+     - Seeds
+     - Outcome at 60,000 cycles
+   * - 10 MHz
+     - 0
+     - 1
+     - ``NCO_FREQ`` stays 0, ``ERROR_POWER`` 277
+   * - 20 MHz
+     - 0
+     - 1
+     - ``NCO_FREQ`` stays 0, ``ERROR_POWER`` 229
+   * - 10, 11, 12 MHz
+     - tone - 10, + 10, + 20 MHz (10 MHz: 5 and 20 MHz)
+     - 1
+     - no lock, ``NCO_FREQ`` wanders within 1.8 MHz of 0, ``ERROR_POWER``
+       362 to 533, 0.5 to 0.7% of decisions wrong
+   * - 13, 14 MHz
+     - tone - 10, + 10, + 20 MHz
+     - 1
+     - 13 MHz locks from 23 MHz only, 14 MHz from 4 and 24 MHz, the others
+       wander near 0
+   * - 15, 16, 20, 25, 30 MHz
+     - tone - 20 to + 27 MHz
+     - 1 to 4
+     - all 36 runs lock
+   * - 5390 MHz
+     - 5395 MHz
+     - 1
+     - ``NCO_FREQ`` goes to 5400 MHz (0x800000) and stays,
+       ``ERROR_POWER`` 1,887 to 2,919, 67.4% of decisions wrong
+   * - 5386 to 5389 MHz
+     - tone + 10 MHz
+     - 1
+     - ``NCO_FREQ`` goes to 5400 MHz, 31 to 70% of decisions wrong
+   * - 5386 to 5389 MHz
+     - tone - 10 MHz
+     - 1
+     - lock
+   * - 5384 MHz
+     - 5359 MHz
+     - 1, 2, 3
+     - settles near 5350 MHz, 30% of decisions wrong
+   * - 5378 MHz
+     - 5352 MHz
+     - 3, 4
+     - settles near 5334 MHz, 29% of decisions wrong
+   * - 5380 MHz
+     - 5355 MHz
+     - 1 to 4
+     - three lock, seed 1 only by the end (13.1% of the last 10,000
+       cycles' decisions wrong)
+   * - 5365 to 5385 MHz
+     - tone - 27 to + 20 MHz, not the cases above
+     - 1 to 4
+     - all 36 runs lock
+   * - 5375 MHz, 2000 MHz
+     - tone - 28 MHz (5375), + 28 MHz (2000)
+     - 3, 4
+     - no lock
+   * - 1000, 2000, 3000, 4000 MHz
+     - tone - 28 to + 27 MHz, not the cases above
+     - 1 to 4
+     - all 13 runs lock
+
+Every tone at least 25 MHz from 0 and from 5400 MHz locked from every
+coarse word within 27 MHz of it. Nearer than 15 MHz to either end most runs
+failed. Near 0 only 13 MHz from 23 MHz and 14 MHz from 4 and 24 MHz
+locked, and near 5400 MHz every run with the coarse word between the tone
+and 5400 MHz failed. For tones 15 to 22 MHz below 5400 MHz, a coarse word
+25 or 26 MHz below the tone failed in 6 of 13 runs. The
+documents now give "within about 28 MHz of ``NCO_FREQ``" and "at least
+about 25 MHz from 0 and from 5400 MHz".
+
+At ``NCO_FREQ`` 0 or 0x800000 the NCO's sine and cosine stand in a fixed
+ratio at every lane, so c has the sign of W in the notch update and W steps
+back to zero. The offset then stops, which is what the 10 and 20 MHz runs
+from a coarse word of 0 and the 5390 MHz run show.
+
+A second aim and no tone
+------------------------
+
+The NCO runs at ``NCO_COARSE`` + ``NCO_OFFSET`` (specification, NCO), and
+``NCO_OFFSET`` is cleared only by ``rst_n``. A coarse word written for a
+second tone therefore has to allow for the offset that the first lock left.
+With no tone the sign-sign update of W follows the noise, and W and the
+offset walk. Neither case was run again here. Both follow from the
+specification's arithmetic, and the documents now say so.
+
+Interferer stronger than the PAM4 level
+---------------------------------------
+
+Same input with a tone of 50 LSB at 1000 MHz and ``NCO_COARSE`` at 990 MHz,
+seed 1. The larger tone clips some samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Cycles
+     - ``NCO_FREQ`` at the end
+     - ``ERROR_POWER``
+     - Wrong decisions, last 10,000 cycles
+   * - Documented: FFE and DFE adapt for 15,000 cycles, then the coarse word
+       and the enable (7,015 samples clipped)
+     - 75,000
+     - 999.970 MHz
+     - 1,468 to 1,591
+     - 47.4%
+   * - FFE freeze and DFE freeze written with the enable and the coarse word
+       from the start, cleared after 60,000 cycles (11,119 samples clipped)
+     - 120,000
+     - 999.996 MHz
+     - 17 to 37
+     - 0.0%
+
+The NCO locks in both runs. In the documented order the FFE adapts on a
+closed eye and does not recover. Step 4 of the bring-up now keeps both
+freeze bits set from reset until the canceller has settled where the
+interferer is stronger than the PAM4 level.
+
+Configuration engine
+--------------------
+
+The sentences on a bad header, an offered word, the write's data word and
+the response time were read off ``rxeq_cfg_engine`` and the handshake count
+of the crossing note. The request rises at the edge that takes its last
+word. The code moves to 01 by the third ``clk`` edge after it (3.3 ns),
+reaches the second stage of ``u_code_sync`` by the third ``cfg_clk`` edge,
+and the engine offers the response header from the fourth. The request
+falls at that edge, and the code is back at 00 on the second stage three
+``cfg_clk`` edges later. The response's last word is taken at the first of
+those edges at the earliest, so ``cfg_in_ready`` is high again by the
+second edge after it. Each synchronizer can add one edge to these counts.
+No simulation was run for this change.

@@ -112,7 +112,7 @@ The project needs these installed tools:
 | `make` | synthesis, floorplan, power grid, scan and placement of both levels |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; `make top-eco` stops at the top's ECO stage on the routed database |
 | `make -j 2 signoff` | both levels to GDS, both sign-off runs, `scan-tile`, `scan-top`, `flat-timing`, the floorplan and register-stage checks on the final databases (`check-final`), the four-state run on the netlists (`xcheck-netlist`) and `handoff`; two jobs of 7 threads (`THREADS`, pinned in the Makefile) |
-| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | in `build/handoff`: the tile's GDS, LEF, Liberty (SS, FF, TT), netlist and SPEF, and the same views of the top with its functional-mode SDC; the shift-mode SDC is `constraints/rxeq_top.shift.sdc` |
 | `make release-views` | copies the tile's LEF and SS and FF Liberty from `build/handoff` into `views/` |
 | `make integration-figures` | clock insertion at the port registers (one session a corner) and the pin table of the final top, in `build/handoff/integration` |
 | `make clock-reading` | the spine's clock arrivals by trunk, leaf buffer and wire on the final top |
