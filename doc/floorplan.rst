@@ -979,3 +979,8 @@ scan targets, and fails on any miss:
   its output port through the tiles and flops of its clock as the table
   above gives, the chains hold every scan flop, and the ``clk`` chains differ
   by at most one flop
+- at both levels: SLVT at most 25% of the cells, taps, fill, decap and the
+  tiles not counted
+
+``make check-final`` runs the same script on the final databases of both
+levels.

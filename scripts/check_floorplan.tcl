@@ -204,6 +204,25 @@ proc check_chains {block level specs scan} {
   check [expr {$spread <= 1}] "$level: the clk flops are split evenly over the chains (lengths $lengths)"
 }
 
+# VT MIX
+# SLVT at most 25% of the cells of each level. Taps, fillers, decaps and
+# the tiles themselves are not counted.
+proc check_vt_mix {block level} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+  check [expr {$cells > 0 && $share <= 25.0}] [format "%s: SLVT %d of %d cells (%.2f%%), at most 25%%" $level $slvt $cells $share]
+}
+
 # TILE
 set tile [open_block TILE_ODB [list $build/tile/4_place.odb $build/tile/3_1_global_place.odb]]
 check [expr {$tile ne ""}] "tile: a placed database exists"
@@ -252,6 +271,7 @@ if {$tile ne ""} {
     }
   }
   check [expr {![llength $high]}] "tile: no supply metal above M5 ([llength [lsort -unique $high]] nets)"
+  check_vt_mix $tile tile
   set tile_scan [check_flops $tile tile]
   check_chains $tile tile {0 clk {} 1 clk {}} $tile_scan
 }
@@ -383,6 +403,7 @@ if {$top ne ""} {
   }
   check [expr {$pin_count > 0 && ![llength $wrong_side]}] "top: ADC, clock and reset pins west, decisions east, configuration and scan north, all on M7 or below ([llength $wrong_side] not[expr {[llength $wrong_side] ? ": [lrange $wrong_side 0 4]" : ""}])"
 
+  check_vt_mix $top top
   set top_scan [check_flops $top top]
   set specs {}
   for {set chain 0} {$chain < 12} {incr chain} {

@@ -93,9 +93,9 @@ $(FLAT)/placed/rxeq_top.v: $(TOP_PLACED)
 
 # FLOORPLAN AND STAGE CHECKS ON THE FINAL DATABASES
 # The same scripts as in CI, on the routed databases and the top's final
-# netlist: SLVT share, tile utilization, channel widths, scan chain ends and
-# the register-stage proof. The final netlist holds SLVT cells, so their
-# Liberty is read too.
+# netlist: SLVT share of both levels, tile utilization, channel widths, scan
+# chain ends and the register-stage proof. The final netlist holds SLVT
+# cells, so their Liberty is read too.
 FINAL_STAGE_LIBERTY := $(STAGE_LIBERTY) $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))
 .PHONY: check-final
