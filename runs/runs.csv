@@ -86,3 +86,5 @@ top-r18,top,slew_split,c156a8d,4.0,0.0,13.6,,0,,
 top-r18,top,final,df1cdb1,25.2,0.0,13.6,,0,,
 top-r18,top,signoff,df1cdb1,25.2,0.0,13.6,0,0,62005,7370.0
 tile-r25,tile,signoff,df1cdb1,156.2,0.0,7.6,0,0,16591,2219.7
+tile-r26,tile,signoff,635cd22,156.2,0.0,7.6,0,0,16591,2219.7
+top-r19,top,signoff,635cd22,26.7,0.0,13.0,0,0,62002,7367.7

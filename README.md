@@ -65,7 +65,7 @@ df1cdb1. Release 1.0's are in doc/release.rst.
 | Throughput | 12 decisions a cycle | bench `symbols_per_cycle` 12 | same bench |
 | Latency | at most 14 cycles ADC to decision | bench `latency_cycles` 13 | same bench |
 | Port budgets | ADC 390 ps, decisions 500 ps, configuration 1.25 ns | tile's own 667 ps outside, met | met; port skew 13.1 ps against sign-off's 55.6 ps |
-| Vt mix | SLVT at most 25% of cells | 0.2% | 2.5% of the top's own cells (1,558 of 62,005) |
+| Vt mix | SLVT at most 25% of cells | 0.19%, 32 of 16,591 cells (`make check-final` on tile-r26, whose sign-off figures equal tile-r25's) | 2.39%, 1,480 of the top's own 62,002 cells (`make check-final` on top-r19, a rebuild of release 1.1's flow; top-r18's databases are no longer on the machine) |
 | Tile utilization | 62%, near-square outline frozen | 62.8% routed, 61.668 x 61.560 um (3,796.3 um2) | |
 | Channels | at most 10 um | | 6.156 um, spine 42.12 um, die 400.788 x 169.560 um (67,957.6 um2) |
 | Global-route overflow | zero in spine and channels | 0 | 0 on every layer in the spine, channels and over the tiles |
