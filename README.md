@@ -45,6 +45,11 @@ Open, with the figure and what limits it:
   keeps the tile and its views as released, so no change at the top can
   move it. Paths that cross a tile's edge keep +11.0 ps into a tile and
   +18.5 ps out of one.
+- A clean `make -j 2 signoff` at 635cd22 (top-r19, runs/top-r19.rst)
+  signed off but did not repeat top-r18's top: the two part at global
+  route (-81.7 ps against -74.1 ps at SS before repair), with equal slack
+  at the tree stage. The cause was not found, and `make` on another
+  machine should be expected to give figures of its own.
 
 Release 1.0 (tile-r23, top-r16) stays described in doc/release.rst. The
 RTL and both outlines are frozen (doc/verification.rst, RTL freeze, and
