@@ -399,9 +399,10 @@ sign-extended to 32 bits.
   weights hold their values
 - notch freeze: the notch coefficient and the NCO offset hold their values.
   The notch pulls in a tone within about 28 MHz of ``NCO_FREQ``
-  (``NCO_COARSE`` + ``NCO_OFFSET``) that lies at least about 25 MHz from 0
-  and from 5400 MHz (see the specification). The NCO words 0 and 0x800000
-  hold the notch where it stands
+  (``NCO_COARSE`` + ``NCO_OFFSET``) that lies at least about 28 MHz from 0
+  and from 5400 MHz, with ``NCO_FREQ`` at least about 2 MHz from both (see
+  the specification). An ``NCO_FREQ`` nearer to 0 or 5400 MHz usually goes
+  there and holds the notch
 - NCO override: the NCO runs at ``NCO_COARSE`` alone, and the notch
   coefficient and NCO offset hold their values
 

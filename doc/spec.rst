@@ -329,11 +329,16 @@ notch on the error alone could not.
 ``NCO_FREQ`` (coarse + offset) must lie within about 28 MHz of the tone,
 because the decimated stream cannot tell which 56.25 MHz zone the tone lies
 in. The offset is 0 after reset. The pull-in holds for tones at least about
-25 MHz from 0 and from 5400 MHz. Nearer to either, the tone's image at the
-negative frequency falls in the same zone and the notch can settle between
-the two. At an NCO word of 0 or 0x800000 the NCO's sine and cosine stand
-in a fixed ratio at every lane, so c takes the sign of W, W returns to zero
-and the NCO word holds where it stands.
+28 MHz from 0 and from 5400 MHz, with ``NCO_FREQ`` at least about 2 MHz
+from both. Near either end the tone's image at the negative frequency lies
+in the same zone, and an NCO that starts within about 2 MHz of the end
+sees the two about equally. The notch then settles between them, at the
+end, where the NCO's sine and cosine stand in a fixed ratio at every lane.
+There c takes the sign of W and W returns to zero. An ``NCO_FREQ`` nearer
+to 0 or 5400 MHz therefore usually goes there and holds the notch. From at
+least about 2 MHz beyond the end (above 5400 MHz, or just below 10800 MHz
+for the end at 0) the notch pulls in the image instead, which cancels the
+tone as well.
 
 With no tone, W and the offset wander and the NCO can leave the pull-in
 range. Notch freeze holds them.

@@ -165,3 +165,77 @@ falls at that edge, and the code is back at 00 on the second stage three
 those edges at the earliest, so ``cfg_in_ready`` is high again by the
 second edge after it. Each synchronizer can add one edge to these counts.
 No simulation was run for this change.
+
+Band edge
+---------
+
+The band above held for every coarse word that we tried, but no run had
+started the NCO within 2 MHz of either end. From there the notch fails for
+tones 25 to 28 MHz from the end. A real tone has an image at the negative
+frequency, and near 0 or 5400 MHz both lie in the 56.25 MHz zone that the
+decimated stream sees. An NCO that starts about equally far from both
+settles between them, at the end, where W returns to zero and the offset
+stops. We measured the band and the clearance again on the reference model
+at commit 22cb492, 814 runs of 60,000 cycles with the input and the lock
+test of the first section and the count of wrong decisions over the last
+3,000 cycles (36,000 symbols). Runs labelled "varied" draw the tone phase
+and the PRBS seed from five pairs (2.035 rad and 0x134F069C, 2.481 and
+0x062E3FE9, 0.455 and 0x4497C816, 0.591 and 0x4A98CC2F, 0.364 and
+0x40F3A77B), with noise seeds from 10. The others use phase 0.3, the PRBS
+seed of the cases and noise seeds 1 to 6. Every aim lies within 27 MHz of
+the tone or, for starts beyond the end, of its image. The study script was
+kept outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start of ``NCO_FREQ``
+     - Tones from the end
+     - Runs locked
+     - Misses
+   * - at the end, and 0.25 to 1 MHz from it on either side
+     - 25 to 28 MHz
+     - 5 of 114
+     - 106 settle within 0.05 MHz of the end, 3 within 0.9 MHz, with
+       up to 27,011 of 36,000 decisions wrong. 11 have none, 9 of them
+       started at word 0 with tones 25 to 27 MHz
+   * - 1.5 MHz from the end, on the tone's side
+     - 25 to 28 MHz
+     - 21 of 24
+     - tone 28 MHz: 2 of 3 at 0 settle at the end, at 5400 MHz one
+       is still on its way to the image (5427.9 MHz, no decision wrong)
+   * - 1.5 MHz beyond the end
+     - 25 to 28 MHz
+     - 25 of 30
+     - 5 at 5400 MHz settle there
+   * - 2, 2.5 and 3 MHz from the end on either side (some varied)
+     - 25 to 30 MHz
+     - 268 of 268
+     - none; starts beyond the end lock on the image
+   * - 26 and 27 MHz from the tone, away from the end (120 varied)
+     - 25 to 30 and 32 MHz
+     - 287 of 288
+     - tone 5375 MHz from 5348 MHz (varied, noise seed 11) settles at
+       5324.5 MHz with 10,772 decisions wrong
+   * - 26 and 27 MHz on either side of 100, 1000, 2700, 4000 and 5300 MHz
+     - mid-band
+     - 60 of 60
+     - none
+
+The two reported failures from a start 1 MHz from the end (tone 27 MHz
+from 1 MHz, 5373 MHz from 5399 MHz) repeat here in 3 of 3 runs each. Every tone at least 28 MHz from both ends locked from every start at
+least 2 MHz from both ends, and so did tones 25 to 27 MHz from the end.
+Tones 25 and 26 MHz below 5400 MHz aimed from 27 MHz below failed in 1 of
+22 runs here, so the band stays at about 28 MHz. The interface, the
+specification's Notch section and step 4 of the bring-up now give tones at
+least about 28 MHz from 0 and from 5400 MHz with ``NCO_FREQ`` at least
+about 2 MHz from both, and say that a nearer ``NCO_FREQ`` usually goes to
+the end and holds the notch there. That replaces the sentence on the NCO
+words 0 and 0x800000.
+
+Not changed and not settled here: the same runs aimed exactly 28 MHz
+above or below the mid-band tones locked in 23 of 30 (tone 4000 MHz from
+4028 MHz in 0 of 3). The documents still say "within about 28 MHz", which
+rests on the zone's half-width of 28.1 MHz, and aims of 26 and 27 MHz
+locked in every run. No RTL, constraint, flow or test changed, and no
+simulation of the RTL was run for this change.
