@@ -371,14 +371,13 @@ one request at a time. A bring-up from reset runs as follows:
    suit the channel.
 4. The FFE, DFE and notch adapt from reset, and the canceller is disabled.
    Software writes ``NCO_COARSE`` (0x006) so that ``NCO_COARSE`` +
-   ``NCO_OFFSET`` lies within about 28 MHz of the interferer, and then sets
+   ``NCO_OFFSET`` lies within about 15 MHz of the interferer, and then sets
    the canceller enable (``CONTROL`` bit 4). ``NCO_OFFSET`` is 0 after
    ``rst_n``. The notch pulls in an interferer that lies at least about
-   28 MHz from 0 and from 5400 MHz, with ``NCO_FREQ`` at least about 2 MHz
-   from both. The offset and the freeze bits share ``CONTROL``, so they are
-   written again with the enable. Where the interferer is stronger than the
-   PAM4 level, FFE freeze and DFE freeze stay set from reset until the
-   canceller has settled.
+   28 MHz from 0 and from 5400 MHz. The offset and the freeze bits share
+   ``CONTROL``, so they are written again with the enable. Where the
+   interferer is stronger than the PAM4 level, FFE freeze and DFE freeze
+   stay set from reset until the canceller has settled.
 5. ``dec_valid`` (also ``STATUS`` bit 0) marks valid decisions, and
    ``dec_err_power`` (also ``ERROR_POWER``) the error power.
 

@@ -398,11 +398,10 @@ sign-extended to 32 bits.
 - FFE freeze, DFE freeze, canceller freeze: the group's integrators or
   weights hold their values
 - notch freeze: the notch coefficient and the NCO offset hold their values.
-  The notch pulls in a tone within about 28 MHz of ``NCO_FREQ``
+  The notch pulls in a tone within about 15 MHz of ``NCO_FREQ``
   (``NCO_COARSE`` + ``NCO_OFFSET``) that lies at least about 28 MHz from 0
-  and from 5400 MHz, with ``NCO_FREQ`` at least about 2 MHz from both (see
-  the specification). An ``NCO_FREQ`` nearer to 0 or 5400 MHz usually goes
-  there and holds the notch
+  and from 5400 MHz (see the specification). An ``NCO_FREQ`` within a few
+  MHz of 0 or 5400 MHz can go there and hold the notch
 - NCO override: the NCO runs at ``NCO_COARSE`` alone, and the notch
   coefficient and NCO offset hold their values
 

@@ -326,19 +326,29 @@ integrates it, so the loop is second order and settles with the NCO on the
 tone. The sign of W tells a tone above the NCO from one below, which a real
 notch on the error alone could not.
 
-``NCO_FREQ`` (coarse + offset) must lie within about 28 MHz of the tone,
-because the decimated stream cannot tell which 56.25 MHz zone the tone lies
-in. The offset is 0 after reset. The pull-in holds for tones at least about
-28 MHz from 0 and from 5400 MHz, with ``NCO_FREQ`` at least about 2 MHz
-from both. Near either end the tone's image at the negative frequency lies
-in the same zone, and an NCO that starts within about 2 MHz of the end
-sees the two about equally. The notch then settles between them, at the
-end, where the NCO's sine and cosine stand in a fixed ratio at every lane.
-There c takes the sign of W and W returns to zero. An ``NCO_FREQ`` nearer
-to 0 or 5400 MHz therefore usually goes there and holds the notch. From at
-least about 2 MHz beyond the end (above 5400 MHz, or just below 10800 MHz
-for the end at 0) the notch pulls in the image instead, which cancels the
-tone as well.
+``NCO_FREQ`` (coarse + offset) must lie within about 15 MHz of the tone.
+The decimated stream cannot tell which 56.25 MHz zone the tone lies in, and
+from near the zone's edge, 28 MHz from the tone, the loop's pull-in often
+carries the NCO out of it. The offset is 0 after reset. The pull-in holds
+for tones at least about 28 MHz from 0 and from 5400 MHz, and the NCO then
+starts at least about 13 MHz from both. On the reference model, with the
+bring-up of the integration notes and a tone as large as the PAM4 level,
+all 2,800 runs from 14 and 15 MHz locked within 45,000 cycles of the
+enable. From 20 MHz 1 of 1,400 mid-band runs locked only later, after the
+NCO had stayed 3 to 4 MHz past the tone with about a fifth of the
+decisions wrong, and from 28 MHz 39 runs of 100 did not lock
+(runs/notch-pull-in.rst, Distance and clearance).
+
+Near either end the tone's image at the negative frequency lies in the
+same zone, and an NCO that starts near the end sees the two about equally.
+The notch then settles between them, at the end, where the NCO's sine and
+cosine stand in a fixed ratio at every lane. There c takes the sign of W
+and W returns to zero. An ``NCO_FREQ`` within a few MHz of 0 or 5400 MHz
+can therefore go there and hold the notch. With the tone 28 MHz from the
+end, 6 of 200 runs from 2 MHz did not lock, 5 of them held at the end, and
+all 200 from 3 MHz locked. An ``NCO_FREQ`` beyond the end (above 5400 MHz,
+or just below 10800 MHz for the end at 0) within about 15 MHz of the image
+pulls in the image instead, which cancels the tone as well.
 
 With no tone, W and the offset wander and the NCO can leave the pull-in
 range. Notch freeze holds them.

@@ -9,6 +9,11 @@ the notch-freeze field of ``CONTROL``, the Notch section of the
 specification and step 4 of the integration notes' bring-up. No RTL,
 constraint, flow or test changed.
 
+The band was measured three times, each time with more runs. The figures
+that the documents give now come from the last section, Distance and
+clearance. The earlier sections stand as they were measured, and the
+figures that they chose failed in later runs.
+
 Input
 -----
 
@@ -238,4 +243,125 @@ above or below the mid-band tones locked in 23 of 30 (tone 4000 MHz from
 4028 MHz in 0 of 3). The documents still say "within about 28 MHz", which
 rests on the zone's half-width of 28.1 MHz, and aims of 26 and 27 MHz
 locked in every run. No RTL, constraint, flow or test changed, and no
+simulation of the RTL was run for this change.
+
+Distance and clearance
+----------------------
+
+The figures of the band edge failed in runs of a hundred at each point:
+``NCO_FREQ`` 2 MHz from an end missed in a few runs in a hundred, and
+aims 28 MHz from the tone in about a third. We measured the distance from
+the tone and the clearance from the ends again on the reference model at
+commit cd99c99, with several hundred runs at each figure and just inside
+it, 8,000 runs in all.
+
+Each run has the input of the first section with these differences. Runs
+differ only in the noise seed n and the PRBS seed (n x 0x9E3779B1 +
+0x1F2E3D4C) mod 2^31, with n from 100001 to 400600 and no n used twice.
+The tone phase is 0.3 rad. ``NCO_COARSE`` is written after cycle 15,000 and
+``CONTROL`` = 0x010 after it, and ``NCO_OFFSET`` is 0 from reset. A run
+locks when ``NCO_FREQ`` after 60,000 cycles lies within 0.3 MHz of the tone
+or of its image and none of the decisions of the last 3,000 cycles (36,000
+symbols, compared with the symbols sent 12 cycles earlier) is wrong. Every
+locked run ended within 0.085 MHz of the tone or image. No sample clipped.
+The study script was kept outside the repository.
+
+Mid-band tones are 1000 and 2700 MHz (50 runs on each side) and 4000 MHz
+(100 on each side), and 300 tones drawn from 30 to 5366 MHz with the side
+drawn too. Tones near an end lie 28 or 29 MHz from 0 or 5400 MHz, with
+half the runs at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start of ``NCO_FREQ``
+     - Tones
+     - Runs locked
+     - Misses
+   * - 14, 15 and 19 MHz from the tone
+     - mid-band
+     - 2,100 of 2,100
+     - none
+   * - 20 MHz from the tone (two sets)
+     - mid-band
+     - 1,399 of 1,400
+     - tone 2698.149 MHz from 2678.149 MHz (n = 100421) at 2701.94 MHz
+       with 7,858 decisions wrong. Run on to 120,000 cycles, the NCO
+       stayed 3.7 to 3.9 MHz above the tone past cycle 70,000, with
+       ``NOTCH_COEF`` between -209 and 127 and ``ERROR_POWER`` about 1,500
+       (read every 2,000 cycles), and locked with no decision wrong from
+       cycle 77,000 on
+   * - 22 MHz from the tone (4000 MHz on both sides, 1000 MHz from above,
+       2700 MHz from below, 50 each)
+     - mid-band
+     - 199 of 200
+     - tone 4000 MHz from 3978 MHz (n = 200015): the NCO ends 0.18 MHz
+       from the tone with 16,113 decisions wrong. The FFE's main tap fell
+       from 255 to 159 during the pull-in, and at 100,000 cycles 18,490
+       decisions were still wrong, with the NCO drifting down past
+       3997.5 MHz
+   * - 24 MHz from the tone (as for 22 MHz)
+     - mid-band
+     - 200 of 200
+     - none
+   * - 28 MHz from the tone (4000 MHz from below, 1000 MHz from above, 50
+       each)
+     - mid-band
+     - 61 of 100
+     - 25 at 4000 MHz settle at 3940.6 to 3952.3 MHz with 10,462 to
+       10,963 decisions wrong, 14 at 1000 MHz at 1050.6 to 1064.2 MHz
+       with 8 to 36 wrong
+   * - 14, 15, 19 and 20 MHz from the tone toward the end (tone 28 MHz),
+       15 and 20 MHz (tone 29 MHz)
+     - near an end
+     - 1,200 of 1,200
+     - none
+   * - 15, 19 and 20 MHz from the tone away from the end (tone 28 MHz), 15
+       and 20 MHz (tone 29 MHz), 100 each
+     - near an end
+     - 500 of 500
+     - none
+   * - beyond the end, 14, 15, 19 and 20 MHz from the image (tone 28 MHz),
+       15 and 20 MHz (tone 29 MHz)
+     - near an end
+     - 1,200 of 1,200
+     - none, all on the image
+   * - drawn within 20 MHz (400 runs) and 15 MHz (300 runs) of the tone, or
+       in one run of four of its image
+     - 28 to 60 MHz from an end, drawn
+     - 700 of 700
+     - none, 178 on the image
+   * - 2 MHz from the end on the tone's side (26 MHz from the tone)
+     - 28 MHz from an end
+     - 194 of 200
+     - 5 at 5400 MHz settle within 0.01 MHz of the end with 23,321 to
+       25,145 decisions wrong, 1 at 0 is at 22.23 MHz, on its way, with
+       none wrong
+   * - 3 MHz from the end on the tone's side (25 MHz from the tone)
+     - 28 MHz from an end
+     - 200 of 200
+     - none
+
+No run from 14 or 15 MHz missed: 1,700 from 15 MHz and 1,100 from 14 MHz,
+1,400 of them from mid-band tones and 1,400 near an end, and the 700 runs
+drawn within 15 or 20 MHz besides. Every tone 28 MHz from an end locked
+from within 20 MHz (1,900 runs), and so did every tone 29 MHz from it
+(1,000 runs). With no miss in 2,800 runs the rate of a miss is
+below about 1 in 900 at 95% confidence. The interface's notch-freeze item,
+the specification's Notch paragraphs and step 4 of the bring-up now give
+a tone within about 15 MHz of ``NCO_FREQ`` that lies at least about
+28 MHz from 0 and from 5400 MHz, and say that an ``NCO_FREQ`` beyond the
+end within about 15 MHz of the image pulls in the image. Within those
+figures the NCO starts at least 13 MHz from either end, so the separate
+clearance of 2 MHz was dropped, and the specification gives the rates from
+2 and 3 MHz instead. It also gives the rates from 20 and 28 MHz.
+
+Found by these runs and not changed here: the miss from 22 MHz is the FFE
+adapting on a closed eye during the pull-in, as in the section on an
+interferer stronger than the PAM4 level, with a tone here only as large as
+the level. Whether FFE freeze and DFE freeze during the pull-in remove it
+was not run. The miss from 20 MHz holds 3 to 4 MHz past the tone for more
+than 50,000 cycles, and its cause in the loop was not found. All runs use
+one channel, one noise level and one tone amplitude, so the figures are
+not measured for others. No RTL, constraint, flow or test changed, and no
 simulation of the RTL was run for this change.

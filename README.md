@@ -50,6 +50,13 @@ Open, with the figure and what limits it:
   route (-81.7 ps against -74.1 ps at SS before repair), with equal slack
   at the tree stage. The cause was not found, and `make` on another
   machine should be expected to give figures of its own.
+- The notch's pull-in figures (a tone within about 15 MHz of `NCO_FREQ`
+  and at least about 28 MHz from 0 and 5400 MHz) come from 8,000 runs of
+  the reference model with one channel, noise level and tone amplitude
+  (runs/notch-pull-in.rst, Distance and clearance). One run from 20 MHz
+  locked late, after the NCO had held 3 to 4 MHz past the tone (cause not
+  found), and one from 22 MHz did not lock, as the FFE adapted on a
+  closed eye during the pull-in.
 
 Release 1.0 (tile-r23, top-r16) stays described in doc/release.rst. The
 RTL and both outlines are frozen (doc/verification.rst, RTL freeze, and
